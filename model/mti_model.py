@@ -11,6 +11,7 @@ GRID = 1024
 E_BOUND = 2048
 T_MAX = (1 << 24) - 1
 ROOT = ((0, 0), (64, 0), (0, 64))
+VIRTUAL_PARENT = ((0, 0), (128, 0), (0, 128))
 
 
 class SpecificationFault(Exception):
@@ -364,9 +365,9 @@ def footprint_passes(box, tmax):
 
 
 def ancestors(n, depth):
-    """Triangles tested on the way to leaf n: one per level 1..depth, the leaf last."""
+    """Triangles tested on the way to leaf n: the base triangle, then one per level 1..depth, the leaf last."""
     digits = leaf_digits(n, depth)
-    return [descend(ROOT, digits[:level]) for level in range(1, depth + 1)]
+    return [descend(ROOT, digits[:level]) for level in range(0, depth + 1)]
 
 
 # traversal
@@ -374,7 +375,8 @@ def ancestors(n, depth):
 def traverse(ray, tmax):
     """Node steps and the leaves popped, in order, with tmax held constant."""
     projection = Projection(ray)
-    stack = [(-1, [], 0b0001)]
+    # the first step tests the base triangle itself, as child 0 of a virtual parent
+    stack = [(-2, [], 0b0001)]
     node_steps = 0
     leaves = []
     while stack:
@@ -390,10 +392,15 @@ def traverse(ray, tmax):
             leaves.append(sum(c << (2 * (ray.depth - 1 - i)) for i, c in enumerate(node)))
             continue
         node_steps += 1
-        children = subdivide(descend(ROOT, node))
+        if level == -2:
+            children = subdivide(VIRTUAL_PARENT)
+            allowed = 0b0001
+        else:
+            children = subdivide(descend(ROOT, node))
+            allowed = 0b1111
         passed = 0
         for index, tri in enumerate(children):
-            if footprint_passes(footprint_box(projection, tri), tmax):
+            if allowed >> index & 1 and footprint_passes(footprint_box(projection, tri), tmax):
                 passed |= 1 << index
         if passed:
             stack.append((level + 1, node, passed))
