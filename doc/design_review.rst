@@ -1,0 +1,213 @@
+Sabarmati-MTI design review
+===========================
+
+The architecture plan was reviewed against the requirements before design work began, by
+working concrete cases through it by hand. Rows DR-1 to DR-10 are the faults of that review,
+each with the fix now in the design specification. Rows DR-11 onwards are faults found in the
+specification while it was written, each with its failing case. A test named in the last
+column is a run of the top testbench unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The tile count was to bring the total nearest the 433,000-cell estimate. A tile of
+       27,000 cells (4% over) then favours 15 tiles (422,000 cells against 449,000), a leaf
+       takes ceil(64/15) = 5 cycles, throughput falls to 12.8 tests per cycle and the leaf
+       bound grows to 33 cycles.
+     - ``NUM_TILES`` is 16, because every smaller count fails both throughput criteria. An
+       overrun is reported as a size figure, and the top is planned near 25,000 cells.
+     - first synthesis cell count in runs/, ``tests_per_cycle`` of ``workload``
+   * - DR-2
+     - high
+     - With the slot alternating between fills and cached jobs, a cached leaf could wait
+       behind a fill, another cached leaf and a second fill, 12 cycles, which makes 34 cycles
+       from pop to tmax.
+     - A leaf pops only when the leaf queue is free, the slot is granted oldest first, a
+       fill writes the cache in its own window, and a cached job carries its ray's transform
+       from its pop.
+     - ``slot`` (two fills and two cached leaves released together),
+       ``leaf_update_cycles_max`` of ``workload``
+   * - DR-3
+     - high
+     - The cull compared the nearest z of a child with tmax, but the tile's t is truncated
+       after an approximate reciprocal. With tmax = 1000 and a nearest z of 1000.5 the child
+       is culled, although a tile returns t = 1000 for one of its micro-triangles and the
+       brute-force model reports that hit.
+     - A child is culled only when z_lo - E lies strictly beyond tmax, with E = 2048 t units
+       derived from the tile's arithmetic.
+     - tile testbench (both bounds of E on every hit), ``tmax``
+   * - DR-4
+     - medium
+     - The stack was updated in the cycle after the footprint tests returned and the ray
+       issued one cycle later, one cycle longer than the fixed step latency.
+     - The stack pops and pushes in the cycle the tests return, and the new top is bypassed
+       to the scheduler, so node steps are six cycles apart.
+     - ``steps``
+   * - DR-5
+     - high
+     - After a change of the leaf table base, lines of the old mesh stayed valid and equal
+       keys hit them. A miss issued between the two halves of a 48-bit base write fetched
+       from a torn address.
+     - The base is staged and committed by the BASE_HI write. The core applies it only with
+       no ray in flight, holding ``ray_ready`` low, and clears every valid flop in that
+       cycle.
+     - ``base``
+   * - DR-6
+     - high
+     - Returns were compared only with the oldest miss. One return with an unexpected key was
+       discarded, every later return mismatched, eight stuck misses stopped all pops, and the
+       macro hung until a core reset.
+     - Returns are matched by key against every outstanding miss, in any order. Unmatched
+       returns are dropped and counted, and a per-miss time-out completes the leaf with
+       status bit 93 and frees its entry.
+     - ``fetch``
+   * - DR-7
+     - high
+     - A fabric reset alone cleared the configuration toggle and the core loaded the reset
+       values. Two writes in successive fabric cycles changed the held data while the core
+       was loading it.
+     - Request and acknowledge handshake, with a further configuration write held by
+       ``ahb_hreadyout`` until the acknowledge. While the core sees the fabric reset it
+       ignores the handshake, which restarts afterwards without a load.
+     - ``fabric_reset`` (configuration checked after a reset in mid-traffic), ``config``
+       (back-to-back writes)
+   * - DR-8
+     - medium
+     - A registered ``ray_ready`` was still high at the edge at which a synchronous reset took
+       effect, so a ray was taken and lost. An AHB transfer in the first cycle after
+       ``fabric_rst_n`` rose was lost behind a reset synchronizer. A gated register whose
+       enable the reset cleared kept a stale valid bit.
+     - The handshake outputs are gated with the synchronized core reset next to the pins.
+       ``fabric_rst_n`` is used without a synchronizer. Every clock-gate enable is forced on
+       by its domain's reset.
+     - ``core_reset``, ``fabric_reset`` (transfers across the assertion and in the first cycle
+       after the release), four-state reset simulation (not yet written, open)
+   * - DR-9
+     - medium
+     - A 74 um tile at 58% gives 0.122 um2 a cell. Once 3,500 scan flops take their 0.36 um2,
+       0.085 um2 a cell is left for logic whose adder and multiplier cells take 0.13 to
+       0.20 um2.
+     - The first outline is 85 um, the die about 570 x 356 um and the band 81 um, all
+       derived again from the first synthesis.
+     - floorplan check (utilization of the first placed tile)
+   * - DR-10
+     - medium
+     - The clock route from the south-east pin to the tile of row 3, column 1 went through
+       the band, 760 um or 318 to 385 ps at SS, which left 130 to 250 ps for a tile tree that
+       needs about 190 ps.
+     - Row 3 is tapped where the trunk crosses the channel between rows 2 and 3, the trunk
+       runs on M7 with low-Vt buffers, and a tile's own latency is held to 180 ps.
+     - insertion-delay script (not yet written, open)
+   * - DR-11
+     - high
+     - The wait counter of a miss was not stopped by its return. With TIMEOUT = 20 and a
+       return matched at a count of 19, the count reaches 20 while the block is decoded, the
+       miss times out and its ray can finish. The fill is then broadcast for a slot that a new
+       ray may hold and writes its hit into that ray's tmax. With the core idle, a base change
+       can also apply before the fill writes a line of the old mesh.
+     - The counter runs only while the miss is outstanding. A matched miss stops counting and
+       cannot time out.
+     - ``fetch`` (returns just inside TIMEOUT)
+   * - DR-12
+     - medium
+     - The projection was described as non-decreasing in each coordinate. With a positive
+       shear X falls as c[kz] rises, so a box that takes its lower end from the d = 0 points
+       and its upper end from the d = 2047 points can exclude displaced vertices and cull a
+       child that the ray hits.
+     - The box is the least and greatest value over all six points. The argument rests on P
+       being affine before its floor and clamp.
+     - ``workload``, ``mixed`` (shears of both signs against the brute-force model)
+   * - DR-13
+     - medium
+     - A miss timed out when its counter equalled TIMEOUT. If TIMEOUT is lowered from 4096 to
+       500 while a miss has waited 1,000 cycles, the miss waits for a 16-bit counter to wrap
+       (64,536 more cycles), or forever with a saturating counter.
+     - A miss times out when its counter is TIMEOUT or more, and the counter saturates.
+     - ``config`` (TIMEOUT lowered with a return withheld)
+   * - DR-14
+     - low
+     - A return and the time-out of its miss in the same cycle had no stated outcome, so the
+       bench could not predict DROPPED and TIMEOUTS.
+     - The time-out is taken and the return does not match that miss. Misses that reach their
+       time-out together complete one per cycle, lowest entry first.
+     - ``fetch``
+   * - DR-15
+     - medium
+     - A return that arrives after its miss has timed out, or that was requested before a
+       core reset, completes a newer miss of the same key. If the base changed in between, the
+       newer miss is filled with a block of the old mesh and the hit record is wrong.
+     - None in hardware, because a block carries no base. The interface specification
+       requires an L1 latency below TIMEOUT and no base change after a core reset until the
+       older requests are answered, and it states the outcome.
+     - ``fetch`` (late returns with the base unchanged), ``core_reset`` (a pre-reset return
+       completing a post-reset miss)
+   * - DR-16
+     - medium
+     - A configuration write behind a base change or flush waits with ``ahb_hreadyout`` low
+       until every ray in flight has finished. With ``res_ready`` held low, or with
+       TIMEOUT = 0 and a lost return, no ray finishes and the AHB bus stays stalled for good.
+     - None in hardware. STATUS[2] lets software check before writing, and the interface
+       specification allows TIMEOUT = 0 only with an L1 that never loses a request.
+     - ``config`` (a write while STATUS[2] is set, with ``res_ready`` low for a time)
+   * - DR-17
+     - medium
+     - After a core reset the core's acknowledge restarts at zero while the fabric request
+       may be one. The core then loads the held registers of the last write, and if that was
+       a flush, the configuration is marked loaded with base 0 and rays fetch from 64 x key.
+     - The fabric holds its requests at zero while it sees the core in reset, so both sides
+       restart equal and only the reload, with the base-commit flag set, marks the
+       configuration loaded.
+     - ``core_reset`` (reset after an odd number of loads, the last a flush)
+   * - DR-18
+     - low
+     - The budget of the 32-cycle bound added to 30, but the stage positions give 29,
+       because the broadcast register was counted in both the SRAM stage and the repeater
+       stage.
+     - The budget follows the stage positions, 29 cycles at worst and 22 with an idle slot.
+     - ``leaf_update_cycles_max`` of ``workload``, ``slot``
+   * - DR-19
+     - low
+     - A cached job and a fill that reach the slot in the same cycle had no grant order.
+       Either order keeps the bound, but the latency and the cache contents differ.
+     - The cached job is granted first.
+     - ``slot``
+   * - DR-20
+     - low
+     - The plan gave the longest top clock route as about 600 um. That holds for row 3 only.
+       The tiles of rows 1 and 2 in columns 1 and 6 are about 760 um away along the tree,
+       and even a direct route to the tile of row 1, column 1 is at least 720 um long,
+       318 to 385 ps against the top's 415 ps.
+     - The top budget is derived for 760 um, with the band spine rooted at the band's centre.
+       The margin at the slow end is 30 ps.
+     - insertion-delay script (not yet written, open)
+   * - DR-21
+     - low
+     - The snapshot registers clear with a core reset without any acknowledge, so a counter
+       read whose data phase meets the reset edge captures a mix of old and cleared bits.
+     - None, because the fabric learns of the reset only through a synchronizer and the
+       counters restart anyway. The interface specification states the outcome.
+     - ``core_reset`` (counter reads after the reset only)
+   * - DR-22
+     - low
+     - After a fabric reset the fabric registers hold reset values while the core keeps its
+       configuration. A later FLUSH write then also loads TIMEOUT 4096, replacing the value in
+       use without any TIMEOUT write.
+     - None in hardware. The interface specification asks software to write every
+       configuration register again after a fabric reset.
+     - ``fabric_reset``
+   * - DR-23
+     - low
+     - After both resets the automatic reload marks the configuration loaded with base 0, so
+       ``ray_ready`` rises before software has written the base, and a ray sent then fetches
+       from address 64 x key.
+     - None in hardware. The interface specification requires the base to be written before
+       rays are sent.
+     - ``core_reset`` (``ray_ready`` after the reset, before any write)
