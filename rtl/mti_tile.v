@@ -223,9 +223,11 @@ module mti_tile (
     .in_triangle(in_triangle)
   );
 
-  wire [15:0] norm_u;
   wire [15:0] norm_v;
   wire [15:0] norm_w;
+  wire [26:0] digits_u;
+  wire [26:0] digits_v;
+  wire [26:0] digits_w;
   wire [6:0]  det_index;
   wire [7:0]  det_low;
   wire [21:0] seed_square;
@@ -236,9 +238,11 @@ module mti_tile (
     .edge_v(edge_v),
     .edge_w(edge_w),
     .det_abs(det_abs),
-    .norm_u(norm_u),
     .norm_v(norm_v),
     .norm_w(norm_w),
+    .digits_u(digits_u),
+    .digits_v(digits_v),
+    .digits_w(digits_w),
     .det_index(det_index),
     .det_low(det_low),
     .seed_square(seed_square)
@@ -281,9 +285,11 @@ module mti_tile (
 
   mti_tile_interp u_interp (
     .core_clk(core_clk),
-    .norm_u(norm_u),
     .norm_v(norm_v),
     .norm_w(norm_w),
+    .digits_u(digits_u),
+    .digits_v(digits_v),
+    .digits_w(digits_w),
     .z_a(z_a_d),
     .z_b(z_b_d),
     .z_c(z_c_d),

@@ -74,12 +74,27 @@ module mti_tile_edge (
   wire [34:0] negated_det = ~sum_u_b + ~carry_u_b + ~sum_v_b + ~carry_v_b + ~sum_w_b + ~carry_w_b + 35'd6;
 
   wire negative = det[34];
-  wire det_zero = ~|det;
+
+  // zero tests on the carry-save pairs, beside the adders: s + c is zero exactly when
+  // every bit of s ^ c equals the carry (s | c) from the bit below
+  wire [34:0] det_sum;
+  wire [34:0] det_carry;
+
+  mti_tile_csa #(.ROWS(6), .WIDTH(35)) u_csa_det (
+    .rows({carry_w_b, sum_w_b, carry_v_b, sum_v_b, carry_u_b, sum_u_b}),
+    .sum(det_sum),
+    .carry(det_carry)
+  );
+
+  wire det_zero = (det_sum ^ det_carry) == {det_sum[33:0] | det_carry[33:0], 1'b0};
+  wire zero_u = (sum_u_b ^ carry_u_b) == {sum_u_b[33:0] | carry_u_b[33:0], 1'b0};
+  wire zero_v = (sum_v_b ^ carry_v_b) == {sum_v_b[33:0] | carry_v_b[33:0], 1'b0};
+  wire zero_w = (sum_w_b ^ carry_w_b) == {sum_w_b[33:0] | carry_w_b[33:0], 1'b0};
 
   // an edge function of the sign of det passes, a zero one passes only on an owned edge
-  wire pass_u = (~|value_u) ? owner_u_b : (value_u[34] == negative);
-  wire pass_v = (~|value_v) ? owner_v_b : (value_v[34] == negative);
-  wire pass_w = (~|value_w) ? owner_w_b : (value_w[34] == negative);
+  wire pass_u = zero_u ? owner_u_b : (value_u[34] == negative);
+  wire pass_v = zero_v ? owner_v_b : (value_v[34] == negative);
+  wire pass_w = zero_w ? owner_w_b : (value_w[34] == negative);
 
   always @(posedge core_clk) begin
     edge_u <= negative ? negated_u : value_u;

@@ -1,8 +1,10 @@
 module mti_tile_interp (
   input             core_clk,
-  input      [15:0] norm_u,
   input      [15:0] norm_v,
   input      [15:0] norm_w,
+  input      [26:0] digits_u,
+  input      [26:0] digits_v,
+  input      [26:0] digits_w,
   input      [23:0] z_a,
   input      [23:0] z_b,
   input      [23:0] z_c,
@@ -14,17 +16,23 @@ module mti_tile_interp (
   output reg [13:0] hit_b2
 );
 
-  // weighted depth T_n, left in carry-save form
-  wire [51*42-1:0] rows_depth;
+  // weighted depth T_n from radix-4 digits of the weights, left in carry-save form
+  wire [10*42-1:0] rows_a;
+  wire [10*42-1:0] rows_b;
+  wire [10*42-1:0] rows_c;
 
-  mti_tile_pp #(.XW(24), .YW(16), .Y_SIGNED(0), .WIDTH(42)) u_pp_depth_a (.x(z_a), .y(norm_u), .rows(rows_depth[0 +: 17*42]));
-  mti_tile_pp #(.XW(24), .YW(16), .Y_SIGNED(0), .WIDTH(42)) u_pp_depth_b (.x(z_b), .y(norm_v), .rows(rows_depth[17*42 +: 17*42]));
-  mti_tile_pp #(.XW(24), .YW(16), .Y_SIGNED(0), .WIDTH(42)) u_pp_depth_c (.x(z_c), .y(norm_w), .rows(rows_depth[34*42 +: 17*42]));
+  mti_tile_booth #(.XW(24), .DIGITS(9), .WIDTH(42)) u_booth_depth_a (.x(z_a), .digits(digits_u), .rows(rows_a));
+  mti_tile_booth #(.XW(24), .DIGITS(9), .WIDTH(42)) u_booth_depth_b (.x(z_b), .digits(digits_v), .rows(rows_b));
+  mti_tile_booth #(.XW(24), .DIGITS(9), .WIDTH(42)) u_booth_depth_c (.x(z_c), .digits(digits_w), .rows(rows_c));
+
+  // the three offset rows are constants and meet in one
+  wire [41:0] depth_offset = rows_a[9*42 +: 42] + rows_b[9*42 +: 42] + rows_c[9*42 +: 42];
+  wire [28*42-1:0] rows_depth = {depth_offset, rows_c[0 +: 9*42], rows_b[0 +: 9*42], rows_a[0 +: 9*42]};
 
   wire [41:0] depth_sum;
   wire [41:0] depth_carry;
 
-  mti_tile_csa #(.ROWS(51), .WIDTH(42)) u_csa_depth (.rows(rows_depth), .sum(depth_sum), .carry(depth_carry));
+  mti_tile_csa #(.ROWS(28), .WIDTH(42)) u_csa_depth (.rows(rows_depth), .sum(depth_sum), .carry(depth_carry));
 
   reg [41:0] depth_sum_e;
   reg [41:0] depth_carry_e;
@@ -40,16 +48,21 @@ module mti_tile_interp (
     in_triangle_e <= in_triangle;
   end
 
-  // T_n * r1 and the two weights, each left in carry-save form
+  // T_n * r1 and the two weights, each left in carry-save form; the digits of r1 are ready
+  // well before T_n leaves its adder
+  wire [29:0] digits_r;
+
+  mti_tile_recode #(.YW(18)) u_recode_r (.y(recip), .digits(digits_r));
+
   wire [41:0] depth = depth_sum_e + depth_carry_e;
 
-  wire [19*60-1:0] rows_t;
-  wire [17*34-1:0] rows_b1;
-  wire [17*34-1:0] rows_b2;
+  wire [11*60-1:0] rows_t;
+  wire [11*34-1:0] rows_b1;
+  wire [11*34-1:0] rows_b2;
 
-  mti_tile_pp #(.XW(42), .YW(18), .Y_SIGNED(0), .WIDTH(60)) u_pp_t (.x(depth), .y(recip), .rows(rows_t));
-  mti_tile_pp #(.XW(18), .YW(16), .X_SIGNED(0), .Y_SIGNED(0), .WIDTH(34)) u_pp_b1 (.x(recip), .y(norm_v_e), .rows(rows_b1));
-  mti_tile_pp #(.XW(18), .YW(16), .X_SIGNED(0), .Y_SIGNED(0), .WIDTH(34)) u_pp_b2 (.x(recip), .y(norm_w_e), .rows(rows_b2));
+  mti_tile_booth #(.XW(42), .DIGITS(10), .WIDTH(60)) u_booth_t (.x(depth), .digits(digits_r), .rows(rows_t));
+  mti_tile_booth #(.XW(16), .X_SIGNED(0), .DIGITS(10), .WIDTH(34)) u_booth_b1 (.x(norm_v_e), .digits(digits_r), .rows(rows_b1));
+  mti_tile_booth #(.XW(16), .X_SIGNED(0), .DIGITS(10), .WIDTH(34)) u_booth_b2 (.x(norm_w_e), .digits(digits_r), .rows(rows_b2));
 
   wire [59:0] t_sum;
   wire [59:0] t_carry;
@@ -58,9 +71,9 @@ module mti_tile_interp (
   wire [33:0] b2_sum;
   wire [33:0] b2_carry;
 
-  mti_tile_csa #(.ROWS(19), .WIDTH(60)) u_csa_t (.rows(rows_t), .sum(t_sum), .carry(t_carry));
-  mti_tile_csa #(.ROWS(16), .WIDTH(34)) u_csa_b1 (.rows(rows_b1[16*34-1:0]), .sum(b1_sum), .carry(b1_carry));
-  mti_tile_csa #(.ROWS(16), .WIDTH(34)) u_csa_b2 (.rows(rows_b2[16*34-1:0]), .sum(b2_sum), .carry(b2_carry));
+  mti_tile_csa #(.ROWS(11), .WIDTH(60)) u_csa_t (.rows(rows_t), .sum(t_sum), .carry(t_carry));
+  mti_tile_csa #(.ROWS(11), .WIDTH(34)) u_csa_b1 (.rows(rows_b1), .sum(b1_sum), .carry(b1_carry));
+  mti_tile_csa #(.ROWS(11), .WIDTH(34)) u_csa_b2 (.rows(rows_b2), .sum(b2_sum), .carry(b2_carry));
 
   reg [59:0] t_sum_f;
   reg [59:0] t_carry_f;

@@ -69,22 +69,27 @@ module mti_tile_vertex (
   // the two low bits of the shift are applied ahead of the product, the rest after it
   wire [13:0] operand_shifted = {3'd0, operand} << scale[1:0];
 
-  reg [13:0] operand_1;
+  // one copy of the operand for each product, to keep its fan-out low
+  reg [13:0] operand_x_1;
+  reg [13:0] operand_y_1;
+  reg [13:0] operand_z_1;
   reg [1:0]  scale_1;
   reg [25:0] cross_x_1;
   reg [25:0] cross_y_1;
 
   always @(posedge core_clk) begin
-    operand_1 <= operand_shifted;
+    operand_x_1 <= operand_shifted;
+    operand_y_1 <= operand_shifted;
+    operand_z_1 <= operand_shifted;
     scale_1 <= scale[3:2];
     cross_x_1 <= cross_x;
     cross_y_1 <= cross_y;
   end
 
   // products with the depth coordinate, before its shift
-  wire signed [33:0] product_x = $signed(ray_sx) * $signed({1'b0, operand_1});
-  wire signed [33:0] product_y = $signed(ray_sy) * $signed({1'b0, operand_1});
-  wire signed [33:0] product_z = $signed(ray_sz) * $signed({1'b0, operand_1});
+  wire signed [33:0] product_x = $signed(ray_sx) * $signed({1'b0, operand_x_1});
+  wire signed [33:0] product_y = $signed(ray_sy) * $signed({1'b0, operand_y_1});
+  wire signed [33:0] product_z = $signed(ray_sz) * $signed({1'b0, operand_z_1});
   wire signed [47:0] base_x = $signed({{3{ray_kx_const[44]}}, ray_kx_const}) + $signed({4'd0, cross_x_1, 18'd0});
   wire signed [47:0] base_y = $signed({{3{ray_ky_const[44]}}, ray_ky_const}) + $signed({4'd0, cross_y_1, 18'd0});
 
