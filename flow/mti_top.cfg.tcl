@@ -1,0 +1,63 @@
+# libraries
+set vt_list {LVT RVT SLVT}
+set macro_masters {fakeram_256x64 fakeregfile_32x46}
+set block_masters {mti_tile}
+
+# floorplan
+set aspect_ratio 1.6
+set die_margin 5.0
+set channel 10.0
+set tile_columns 6
+# row and column of tile k: each group of four that the first level of the hit tree merges stands together
+set tile_slots {
+  {1 0} {1 1} {2 0} {2 1}
+  {1 2} {1 3} {2 2} {2 3}
+  {1 4} {1 5} {2 4} {2 5}
+  {3 0} {3 1} {3 2} {3 3}
+}
+set keepout 20.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+set sram_channel 12.0
+set sram_gap 3.0
+set record_offset 30.0
+set record_channel 8.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_layer_top M7
+
+# power grid: straps as layer, width, spacing, pitch and offset
+set rail_width 0.018
+set straps {
+  M5 0.12 0.072 5.4 2.0
+  M6 0.288 0.096 5.4 2.5
+  M7 0.544 0.128 10.8 3.0
+  M8 1.6 1.0 21.6 5.0
+  M9 1.6 1.0 21.6 10.0
+}
+set strap_connects {
+  M2 M5 {}
+  M5 M6 {}
+  M6 M7 {0.34 0.08}
+  M7 M8 {}
+  M8 M9 0.114
+}
+set macro_grids {
+  tile_grid mti_tile M5 M6
+  sram_grid {fakeram_256x64 fakeregfile_32x46} M4 M5
+}
+set supply_pin_layers M9
+
+# placement
+set place_density 0.60
+set scan_chains 33
+set scan_exclude {*sync.stage* *u_core_reset.stage*}
+set scan_column_width 8.0
+set setup_margin 0
+set hold_margin 0
+set macro_orientations {mti_tile {R0 MX} fakeram_256x64 {R0 MY} fakeregfile_32x46 {R0 MY}}
