@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+first_synth,mti_tile,synthesis,+1 (estimate),,,,,3655.1,27109,synth_first.rst
+first_synth,mti_top,synthesis,-78 (estimate),,,,,15342.1,60366,synth_first.rst
+medium,mti_tile,placement,-69.5,-7236.3,-10.4,,,3933.3,28213,tile_synthesis.rst
+fa_dont_use,mti_tile,placement,+44.8,0.0,-10.5,,,5057.7,37872,tile_synthesis.rst
+rebuild,mti_tile,placement,+10.9,0.0,-10.6,,,3948.8,28762,tile_synthesis.rst
+high,mti_tile,placement,+10.7,0.0,-10.9,,,3821.9,27164,tile_synthesis.rst
+snapshot_medium,mti_tile,placement,+9.6,0.0,-9.5,,,4192.7,30671,tile_synthesis.rst
+snapshot_rebuild,mti_tile,placement,+8.5,0.0,-10.8,,,4092.2,29657,tile_synthesis.rst
+snapshot_high,mti_tile,placement,+11.8,0.0,-9.5,,,4092.1,29258,tile_synthesis.rst
+snapshot_high_rebuild,mti_tile,placement,+9.2,0.0,-10.2,,,4044.8,28645,tile_synthesis.rst
+snapshot_ci,mti_tile,global placement,-91.5,-8696.9,-10.2,0.10,,4037.2,28536,tile_place.rst
+booth_ci,mti_tile,global placement,-199.9,-10181.8,-10.5,0.10,,4161.0,28829,tile_place.rst
+booth,mti_tile,placement,+8.8,0.0,-10.4,0.10,,4165.4,28907,tile_place.rst
+rows_in_order,mti_top,placement,-308.9,-32341.7,-6.2,,,13643.0,97058,top_place.rst
+tile_groups,mti_top,placement,-360.3,-20581.5,-5.4,0.10,,13330.5,94871,top_place.rst
