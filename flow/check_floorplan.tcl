@@ -341,7 +341,7 @@ if {$level eq "mti_tile"} {
   verdict tile_orientation [expr {[llength $turned] == 0}] \
     "tiles north of the band MX, the others R0[expr {[llength $turned] ? ", not: [lrange $turned 0 5]" : ""}]"
 
-  # cache SRAMs in pairs, pin edges facing a shared channel; the pins sit on the west edge in R0
+  # cache SRAMs in pairs with pin edges facing across a channel (pins on the west edge in R0)
   set alone {}
   set pairs 0
   foreach sram $srams {
