@@ -1,3 +1,8 @@
+# the mode files set sdc_mode; the flow reads this file alone
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+
 # clocks
 if {![info exists core_clk_period]} {
     set core_clk_period 1000
@@ -82,6 +87,20 @@ set_input_delay {*}$fabric_edge -max [expr {0.40 * $fabric_clk_period}] [get_por
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$fabric_edge -max [expr {0.45 * $fabric_clk_period}] [get_ports {scan_out[32]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[32]}]
+
+# scan_in is sampled only while scan_en is high and scan_out is read only by the tester, both in shift
+# mode, whose 10 ns periods this file times in the shift mode. outside it their setup paths across the
+# die to the tile chains are not real, so setup is cut there and hold is kept.
+if {$sdc_mode ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
+# the flow places for functional timing. test_mode only opens clock gates and holds the resets and SRAM
+# enables in shift mode, which the shift mode times at 10 ns.
+if {$sdc_mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # core_rst_n is asynchronous and feeds only the reset synchronizer. its release is bounded to one core
 # period instead of being timed to an edge, and hold against an unrelated edge is not checked.

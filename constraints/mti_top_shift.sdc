@@ -1,3 +1,5 @@
+set sdc_mode shift
+
 # shift clocks
 set core_clk_period 10000
 set fabric_clk_period 10000
