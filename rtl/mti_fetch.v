@@ -1,0 +1,202 @@
+module mti_fetch (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire [47:0]  cfg_base,
+  input  wire [15:0]  cfg_timeout,
+
+  output wire         alloc_ready,
+  output wire [2:0]   alloc_id,
+  input  wire         alloc_valid,
+  input  wire         alloc_miss,
+  input  wire [25:0]  alloc_key,
+  input  wire [4:0]   alloc_slot,
+
+  input  wire         resolve_valid,
+  input  wire [2:0]   resolve_id,
+  input  wire         resolve_miss,
+
+  input  wire         fill_start_valid,
+  input  wire [2:0]   fill_start_id,
+
+  output reg          fetch_req_valid,
+  input  wire         fetch_req_ready,
+  output reg  [47:0]  fetch_req_addr,
+
+  input  wire         match_valid,
+  input  wire [25:0]  match_key,
+  output wire         match_found,
+  output wire [2:0]   match_id,
+  output wire [4:0]   match_slot,
+
+  output wire         fetched_valid,
+  output wire [4:0]   fetched_slot,
+  output wire         timeout_valid,
+  output wire [4:0]   timeout_slot,
+
+  output wire         ev_fetch,
+  output wire         ev_dropped,
+  output wire         ev_timeout
+);
+
+  localparam [2:0] FREE        = 3'd0;
+  localparam [2:0] RESERVED    = 3'd1;
+  localparam [2:0] WAITING     = 3'd2;
+  localparam [2:0] ISSUED      = 3'd3;
+  localparam [2:0] OUTSTANDING = 3'd4;
+  localparam [2:0] FILLING     = 3'd5;
+
+  reg [2:0]  state     [0:7];
+  reg [25:0] entry_key [0:7];
+  reg [4:0]  entry_slot[0:7];
+  reg [15:0] wait_count[0:7];
+  reg [7:0]  ahead     [0:7];
+  reg [2:0]  request_id;
+
+  integer i;
+  integer j;
+
+  reg [7:0] is_free;
+  reg [7:0] is_waiting;
+  reg [7:0] is_outstanding;
+  reg [7:0] in_order;
+  reg [7:0] expired;
+  reg [7:0] key_match;
+  always @(*) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      is_free[i] = (state[i] == FREE);
+      is_waiting[i] = (state[i] == WAITING);
+      is_outstanding[i] = (state[i] == OUTSTANDING);
+      in_order[i] = (state[i] == WAITING) | (state[i] == ISSUED) | (state[i] == OUTSTANDING);
+      expired[i] = is_outstanding[i] & (cfg_timeout != 16'd0) & (wait_count[i] >= cfg_timeout);
+      key_match[i] = is_outstanding[i] & (entry_key[i] == match_key);
+    end
+  end
+
+  // lowest free entry, lowest expired entry
+  reg [2:0] lowest_free;
+  reg [2:0] lowest_expired;
+  always @(*) begin
+    lowest_free = 3'd0;
+    lowest_expired = 3'd0;
+    for (i = 7; i >= 0; i = i - 1) begin
+      if (is_free[i])
+        lowest_free = i[2:0];
+      if (expired[i])
+        lowest_expired = i[2:0];
+    end
+  end
+
+  assign alloc_ready = |is_free;
+  assign alloc_id = lowest_free;
+
+  wire       timing_out = |expired;
+  wire [7:0] expiring = timing_out ? (8'd1 << lowest_expired) : 8'd0;
+
+  // oldest waiting entry and oldest outstanding entry with the returned key
+  wire [7:0] candidates = key_match & ~expiring;
+  reg  [7:0] oldest_waiting;
+  reg  [7:0] oldest_match;
+  always @(*) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      oldest_waiting[i] = is_waiting[i] & ~|(ahead[i] & is_waiting);
+      oldest_match[i] = candidates[i] & ~|(ahead[i] & candidates);
+    end
+  end
+
+  reg [2:0] waiting_id;
+  reg [2:0] found_id;
+  always @(*) begin
+    waiting_id = 3'd0;
+    found_id = 3'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (oldest_waiting[i])
+        waiting_id = i[2:0];
+      if (oldest_match[i])
+        found_id = i[2:0];
+    end
+  end
+
+  wire accepted = fetch_req_valid & fetch_req_ready;
+  wire load_request = (~fetch_req_valid | fetch_req_ready) & (|is_waiting);
+  wire take_return = match_valid & (|candidates);
+
+  assign match_found = |candidates;
+  assign match_id = found_id;
+  assign match_slot = entry_slot[found_id];
+
+  // one miss times out per cycle, and the expiring entry takes no return in that cycle
+  assign timeout_valid = timing_out;
+  assign timeout_slot = entry_slot[lowest_expired];
+  assign fetched_valid = accepted;
+  assign fetched_slot = entry_slot[request_id];
+
+  assign ev_fetch = accepted;
+  assign ev_dropped = match_valid & ~(|candidates);
+  assign ev_timeout = timing_out;
+
+  // a failed tag compare joins the miss order ahead of a pop in the same cycle
+  wire       join_resolve = resolve_valid & resolve_miss;
+  wire       join_alloc = alloc_valid & alloc_miss;
+  wire [7:0] join_resolve_bit = join_resolve ? (8'd1 << resolve_id) : 8'd0;
+  wire [7:0] join_alloc_bit = join_alloc ? (8'd1 << alloc_id) : 8'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (i = 0; i < 8; i = i + 1)
+        state[i] <= FREE;
+      fetch_req_valid <= 1'b0;
+    end else begin
+      if (load_request)
+        fetch_req_valid <= 1'b1;
+      else if (accepted)
+        fetch_req_valid <= 1'b0;
+      for (i = 0; i < 8; i = i + 1) begin
+        if (alloc_valid && alloc_id == i[2:0])
+          state[i] <= alloc_miss ? WAITING : RESERVED;
+        else if (resolve_valid && resolve_id == i[2:0])
+          state[i] <= resolve_miss ? WAITING : FREE;
+        else if (fill_start_valid && fill_start_id == i[2:0])
+          state[i] <= FREE;
+        else if (expiring[i])
+          state[i] <= FREE;
+        else if (take_return && found_id == i[2:0])
+          state[i] <= FILLING;
+        else if (load_request && waiting_id == i[2:0])
+          state[i] <= ISSUED;
+        else if (accepted && request_id == i[2:0])
+          state[i] <= OUTSTANDING;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (alloc_valid && alloc_id == i[2:0]) begin
+        entry_key[i] <= alloc_key;
+        entry_slot[i] <= alloc_slot;
+      end
+      if (accepted && request_id == i[2:0])
+        wait_count[i] <= 16'd0;
+      else if (is_outstanding[i] && wait_count[i] != 16'hffff)
+        wait_count[i] <= wait_count[i] + 16'd1;
+      for (j = 0; j < 8; j = j + 1) begin
+        if (join_resolve_bit[i])
+          ahead[i][j] <= in_order[j];
+        else if (join_alloc_bit[i])
+          ahead[i][j] <= in_order[j] | join_resolve_bit[j];
+        else if (join_resolve_bit[j] || join_alloc_bit[j])
+          ahead[i][j] <= 1'b0;
+      end
+    end
+  end
+
+  // request register
+  always @(posedge clk) begin
+    if (load_request) begin
+      request_id <= waiting_id;
+      fetch_req_addr <= cfg_base + {16'd0, entry_key[waiting_id], 6'd0};
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+module mti_ray_in (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         ray_valid,
+  output wire         ray_ready,
+  input  wire [191:0] ray_data,
+
+  input  wire         cfg_valid,
+  input  wire         cfg_hold,
+
+  input  wire         release_valid,
+  input  wire [4:0]   release_slot,
+
+  output wire         record_write,
+  output wire [4:0]   record_slot,
+  output wire [167:0] record_data,
+
+  output wire         start_valid,
+  output wire [4:0]   start_slot,
+  output wire [23:0]  start_tmax,
+  output wire [1:0]   start_depth,
+
+  output wire         core_idle,
+  output wire         ev_ray
+);
+
+  reg  [31:0]  free_slots;
+  reg          slot_available;
+  reg  [4:0]   next_slot;
+  reg          held_valid;
+  reg  [4:0]   held_slot;
+  reg  [191:0] held_ray;
+
+  wire accept = ray_valid & ray_ready & rst_n;
+
+  assign ray_ready = slot_available & cfg_valid & ~cfg_hold;
+
+  // free list
+  wire [31:0] taken = accept ? (32'd1 << next_slot) : 32'd0;
+  wire [31:0] returned = release_valid ? (32'd1 << release_slot) : 32'd0;
+  wire [31:0] free_next = (free_slots & ~taken) | returned;
+
+  reg [4:0] lowest_free;
+  integer k;
+  always @(*) begin
+    lowest_free = 5'd0;
+    for (k = 31; k >= 0; k = k - 1) begin
+      if (free_next[k])
+        lowest_free = k[4:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_slots <= 32'hffff_ffff;
+      slot_available <= 1'b0;
+      next_slot <= 5'd0;
+      held_valid <= 1'b0;
+    end else begin
+      free_slots <= free_next;
+      slot_available <= |free_next;
+      next_slot <= lowest_free;
+      held_valid <= accept;
+    end
+  end
+
+  // input register
+  always @(posedge clk) begin
+    if (accept) begin
+      held_slot <= next_slot;
+      held_ray <= ray_data;
+    end
+  end
+
+  // the record holds every field of the ray word except tmax
+  assign record_write = held_valid;
+  assign record_slot = held_slot;
+  assign record_data = {held_ray[191:56], held_ray[31:0]};
+
+  assign start_valid = held_valid;
+  assign start_slot = held_slot;
+  assign start_tmax = held_ray[55:32];
+  assign start_depth = held_ray[29:28];
+
+  assign core_idle = &free_slots;
+  assign ev_ray = held_valid;
+
+endmodule
