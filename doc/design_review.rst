@@ -185,8 +185,9 @@ column is a run of the top testbench unless the row says otherwise.
        The tiles of rows 1 and 2 in columns 1 and 6 are about 760 um away along the tree,
        and even a direct route to the tile of row 1, column 1 is at least 720 um long,
        318 to 385 ps against the top's 415 ps.
-     - The top budget is derived for 760 um, with the band spine rooted at the band's centre.
-       The margin at the slow end is 30 ps.
+     - The top budget is derived for the longest tree path, about 770 um in the present
+       floorplan, with the band spine rooted at the band's centre. The margin at the slow end
+       is about 23 ps.
      - insertion-delay script (not yet written, open)
    * - DR-21
      - low
@@ -211,3 +212,24 @@ column is a run of the top testbench unless the row says otherwise.
      - None in hardware. The interface specification requires the base to be written before
        rays are sent.
      - ``core_reset`` (``ray_ready`` after the reset, before any write)
+   * - DR-24
+     - high
+     - A depth-0 ray took its base triangle as its only leaf without a footprint test. A ray
+       whose origin lies beside the base triangle in x, so that x_lo > 0 for the whole prism,
+       still popped that leaf and fetched it, although the requirements fetch only a leaf
+       that passes.
+     - Every ray starts with a node step on a virtual parent with the grid corners (0, 0),
+       (128, 0) and (0, 128), which tests the base triangle as its child 0 and keeps no other
+       child. Traversal grid coordinates reach 128, and every ray takes at least one node
+       step.
+     - the reference model's traversal (node-step counts of the cases), ``steps``, ``mixed``
+   * - DR-25
+     - low
+     - The interface specification required only an L1 latency below TIMEOUT. A return is
+       matched when it leaves the decoder's input register, and with seven fills ahead of it
+       the macro can hold it for about 80 cycles. With TIMEOUT = 200 a return offered after
+       150 cycles is then matched after the miss has timed out, and it is dropped although
+       the L1 met the rule.
+     - None in hardware. The interface specification counts the L1 latency to the first
+       offer of the return and requires it to stay at least 128 cycles below TIMEOUT.
+     - not covered (open)

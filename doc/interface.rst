@@ -13,7 +13,9 @@ Ports
 -----
 
 Budgets are the external input and output delays of the functional mode, measured from the
-clock at the macro's registers.
+mean clock arrival at the macro's registers, with a minimum of 0 on every port. Shift mode
+keeps the same absolute budgets on the functional ports. The derivation of each budget is
+given in the design specification.
 
 ======================== ===== ====== ============== ====== =========================================
 port                     dir   width  clock          edge   budget and meaning
@@ -44,11 +46,15 @@ port                     dir   width  clock          edge   budget and meaning
 ``ahb_hrdata``           out   32     fabric_clk     south
 ``ahb_hreadyout``        out   1      fabric_clk     south
 ``ahb_hresp``            out   1      fabric_clk     south
-``scan_en``              in    1                     south  shift mode only, low in functional mode
-``test_mode``            in    1                     south  shift mode only, low in functional mode
-``scan_in``              in    33                    west   chains 0 to 31 on core_clk, 32 on
-                                                            fabric_clk
-``scan_out``             out   33                    east   opposite ``scan_in``
+``scan_en``              in    1      core_clk       south  high in shift mode, low in functional
+                                                            mode
+``test_mode``            in    1      core_clk       south  high in shift mode, low in functional
+                                                            mode
+``scan_in``              in    33     both           west   chains 0 to 31 on core_clk, 32 on
+                                                            fabric_clk, 40% of the period (4.0 ns
+                                                            in shift mode)
+``scan_out``             out   33     both           east   opposite ``scan_in``, 45% of the
+                                                            period (4.5 ns in shift mode)
 ======================== ===== ====== ============== ====== =========================================
 
 ``res_data[n]``, ``res_valid`` and ``res_ready`` lie at the same offsets on the east edge as
@@ -63,6 +69,10 @@ which valid and ready are both high. The sender keeps valid high and the data st
 transfer. The macro does the same on ``res_valid`` and ``fetch_req_valid``, except that a core
 reset withdraws them (see Resets). The macro never waits for valid before raising ready, and
 ready may fall without a transfer.
+
+Data outputs have no reset. ``res_data`` and ``fetch_req_addr`` are defined only while
+``res_valid`` and ``fetch_req_valid`` are high, and ``ahb_hrdata`` only in the last cycle of a
+read's data phase.
 
 Ray port
 ~~~~~~~~
@@ -84,10 +94,11 @@ slots are taken.
 Fetch request port
 ~~~~~~~~~~~~~~~~~~
 
-``fetch_req_addr`` is (base + 64 key) mod 2^48 for the leaf key of a miss, where base is the
-core's leaf table base. Requests are issued in the order in which leaves become misses, at most
-one per cycle, and up to eight misses are held at a time. Two misses of one key issue two
-requests for the same address.
+A request is issued only for a leaf that passed the footprint test, a depth-0 ray's base
+triangle included, and that missed in the cache. ``fetch_req_addr`` is (base + 64 key) mod 2^48
+for the leaf key of a miss, where base is the core's leaf table base. Requests are issued in
+the order in which leaves become misses, at most one per cycle, and up to eight misses are held
+at a time. Two misses of one key issue two requests for the same address.
 
 Fetch return port
 ~~~~~~~~~~~~~~~~~
@@ -96,7 +107,9 @@ The L1 returns one leaf block for each accepted request, in any order. The macro
 block by its key field (``fetch_ret_data[25:0]``) alone. ``fetch_ret_ready`` is high while the
 input register of the decoder is empty, and it falls after each return and while the decoder
 backs up behind a fill that waits for the broadcast slot. A return is matched when it leaves
-that register, and one that matches nothing is dropped there.
+that register, and one that matches nothing is dropped there. Its miss keeps counting toward
+the time-out until then, so the time a return waits there counts toward the time-out (see
+Integration rules).
 
 Registers
 ---------
@@ -117,7 +130,8 @@ address name         access reset       contents
                                         {BASE_HI, BASE_LO} and sends a load
 0x010   TIMEOUT      RW     4096        [15:0] miss time-out in core cycles, 0 disables it,
                                         a write sends a load
-0x014   STATUS       R      0           [0] core in reset, [1] core idle (no ray in flight),
+0x014   STATUS       R      0           [0] core in reset, [1] core idle (all 32 ray slots
+                                        free, records in the result queue do not count),
                                         [2] configuration transfer or reload pending,
                                         [3] snapshot pending
 0x018   SNAPSHOT     W                  any write captures every counter, reads 0
@@ -234,7 +248,8 @@ gives the outcome, or states that the order is free.
        return may be dropped in turn.
    * - a return in the cycle in which its miss times out
      - The time-out is taken and the return does not match that miss. Several misses that
-       reach their time-out together complete one per cycle, lowest entry first.
+       reach their time-out together complete one per cycle, lowest entry first, and one that
+       is still waiting for its turn takes a matching return and no longer times out.
    * - a base change or flush with rays in flight
      - Rays accepted before ``ray_ready`` falls finish with the old base and the old cache
        contents, with their fills written as usual. The new base and the invalidation apply
@@ -314,14 +329,15 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 ``fabric_rst_n`` resets the slave and the fabric registers (BASE_LO, BASE_HI and TIMEOUT to
-their reset values) on the next ``fabric_clk`` edge. A transfer in progress is abandoned. The
-core keeps its configuration, its counters and all rays, misses and fetches in flight, and the
-ports on ``core_clk`` are not affected. While the core sees the fabric reset it ignores the
-configuration and snapshot requests, and when the fabric reset ends it makes its
-acknowledges equal to the cleared requests without a load or a capture. The fabric registers
-then no longer read back the configuration in use. The next configuration load carries the
-fabric's TIMEOUT register, which is 4096 unless it has been written since, so software writes
-every configuration register again after a fabric reset.
+their reset values). BASE_HI and TIMEOUT reset one ``fabric_clk`` edge after the others, so a
+load that the core has already begun to take never samples them while they change. A transfer
+in progress is abandoned. The core keeps its configuration, its counters and all rays, misses
+and fetches in flight, and the ports on ``core_clk`` are not affected. While the core sees the
+fabric reset it ignores the configuration and snapshot requests, and when the fabric reset ends
+it makes its acknowledges equal to the cleared requests without a load or a capture. The fabric
+registers then no longer read back the configuration in use. The next configuration load
+carries the fabric's TIMEOUT register, which is 4096 unless it has been written since, so
+software writes every configuration register again after a fabric reset.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,8 +375,12 @@ Integration rules
 
 * Every accepted fetch request must be answered by exactly one return, which carries the
   block of the requested address with its key in bits [25:0].
-* When TIMEOUT is nonzero the L1 latency, from the edge at which a request is accepted to the
-  edge at which its return is accepted, must be below TIMEOUT cycles. A later return can
+* When TIMEOUT is nonzero, a miss times out TIMEOUT + 1 cycles after its request is accepted
+  unless its return has been matched by then. A return is matched when it leaves the input
+  register, and the macro can hold it on ``fetch_ret_ready`` or in that register for about 80
+  cycles when seven fills stand ahead of it (an estimate from the pipeline, not measured). The
+  L1's latency, from the edge at which a request is accepted to the first cycle in which its
+  return is offered, must therefore stay at least 128 cycles below TIMEOUT. A late return can
   complete a newer miss of the same key with a block that was read under an older base.
 * With TIMEOUT = 0 the L1 must never lose a request. A lost return keeps its ray in flight
   until a core reset, and a base change or flush then never applies.

@@ -14,18 +14,34 @@ event counters.
 The macro is implemented in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) with OCV, and
 128 copies are placed unchanged. It has two levels of hierarchy.
 
-========== ======================================================= ================ =================
-level      contents                                                routing layers   cells
-========== ======================================================= ================ =================
-mti_tile   one micro-triangle test per cycle                       M1 to M5         26,000 (estimate)
-mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4 record      M1 to M7, power  25,000 of its own
-           files                                                   on M8 and M9     (estimate)
-========== ======================================================= ================ =================
+========== ================================================= ================ ================ ==================
+level      contents                                          routing layers   requirements     first synthesis
+========== ================================================= ================ ================ ==================
+mti_tile   one micro-triangle test per cycle                 M1 to M5         about 26,000     27,109 cells,
+                                                                              cells            2,555 flops
+mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  about 17,000     60,366 cells of
+           record files                                      on M8 and M9     cells of its own its own, 13,430
+                                                                                               flops
+========== ================================================= ================ ================ ==================
 
 ``NUM_TILES`` is 16. The parameter accepts 12 to 16, but N tiles need ceil(64/N) cycles per
-leaf, so any count below 16 gives fewer than 16 tests per cycle and lengthens the leaf
-latency beyond 32 cycles. The cell counts are estimates until the first synthesis, whose
-counts are recorded in the run table.
+leaf, so any count below 16 gives at most 12.8 tests per cycle and a leaf latency of 33
+cycles or more. Both throughput criteria fail, so a size overrun is reported as such and is
+never met by removing tiles.
+
+The first synthesis (run record *First synthesis of both levels*) found the tile 4% above the
+requirements' estimate and the top 3.5 times above it. With sixteen tiles the macro holds
+16 x 27,109 + 60,366 = 494,110 cells against the 433,000 of the requirements (14% over). The
+top's overrun comes from its registers, 13,430 against the 8,300 that the architecture
+counted, and it stands as an open size item. The tile grew to 27,690 cells and 2,799 flops
+with the Booth rows of its T_n and reciprocal products, and the floorplan below is sized from
+that netlist.
+
+The locked ``cells`` limits of the sign-off configuration, 52,000 for the tile and 34,000 for
+the top, are twice the requirements' figures, so the sign-off size check alone would pass
+designs twice too large. The project holds each level to 1.5 times the requirements' figure
+(39,000 and 25,500 placed cells, buffers and ties aside) in its own floorplan check. The tile
+meets that bar and the top does not.
 
 Geometry and arithmetic
 -----------------------
@@ -181,17 +197,21 @@ The tile's t differs from the exact interpolated z, and the traversal must allow
 bound is E = 2048 t units: for every hit, zmin - E <= t <= zmax + E, where zmin and zmax are
 the least and the greatest of zA, zB and zC. It is the sum of three terms.
 
-=========================================================== =====================
-source                                                      largest error (t units)
-=========================================================== =====================
-weight truncation in the normalisation (four floors of at   4 x 2^23 / 2^15 = 1024
-most one unit each against det_n >= 2^15, with abs(z) <=
-2^23)
-reciprocal shortfall (at most 2^-14 relative, taken on      2^23 x 2^-14 = 512
-abs(t) <= 2^23)
-final floor                                                 1
-total                                                       1537
-=========================================================== =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - source
+     - largest error (t units)
+   * - weight truncation in the normalisation (four floors of at most one unit each against
+       det_n >= 2^15, with abs(z) <= 2^23)
+     - 4 x 2^23 / 2^15 = 1024
+   * - reciprocal shortfall (at most 2^-14 relative, taken on abs(t) <= 2^23)
+     - 2^23 x 2^-14 = 512
+   * - final floor
+     - 1
+   * - total
+     - 1537
 
 The shortfall of r1 is covered with margin. Over all 32,768 values of det_n it is at most
 2.42 x 10^-5 relative, which is below 2^-15. The total of 1537 stays below E, and the tile
@@ -219,8 +239,11 @@ and Y fall as c[kz] rises when the shear is positive, so the point with d = 0 is
 the lower end of the box. The hardware therefore returns the same record as a brute-force
 test of every micro-triangle.
 
-A ray of depth 0 has no footprint test. Its only leaf is the base triangle, which the sending
-traversal unit has already selected.
+The base triangle is tested too, so only a leaf whose footprint passes is ever fetched, at
+every depth. The first step of every ray visits a virtual parent with the grid corners (0, 0),
+(128, 0) and (0, 128), whose child 0 is the base triangle (see Traversal). Grid coordinates
+in the traversal therefore reach 128. Only child 0 of V is kept, so the corners of V's other
+children never affect a result.
 
 Closest hit
 ~~~~~~~~~~~
@@ -371,19 +394,31 @@ stack, count of leaves in flight and status bits of the slot are flops.
 Traversal
 ~~~~~~~~~
 
-Each ray has a stack of four entries, each holding a level l (-1 to 2), a 6-bit node path
-(two bits per level) and a 4-bit child mask. An accepted ray holds one entry (l = -1, mask
-0001), whose only child is the base triangle. A path has at most one open entry per level
-from -1 to D - 1, so four entries cannot overflow.
+Each ray has a stack of four entries. An entry holds a level l (-2 to 2), the path of a node
+at that level (two bits per level below the base triangle) and a 4-bit mask of that node's
+children still to be visited. The children of an entry of level l lie at level l + 1.
+
+An accepted ray holds one entry of level -2, whose only child (mask 0001) is a virtual parent
+V with the grid corners (0, 0), (128, 0) and (0, 128). Child 0 of V is exactly the base
+triangle, and V's other children lie outside the mesh.
 
 A step takes the lowest set bit c of the top entry's mask. The node X is child c of that entry
-(the base triangle for l = -1), and X is a leaf when its level l + 1 equals D.
+(V for l = -2, the base triangle for l = -1), and X is a leaf when its level l + 1 equals D.
+V is never a leaf.
 
 * Node step. The four children of X are tested with the footprint test, giving a mask M. Bit c
   of the top entry is cleared, the entry is popped when its mask becomes empty, and
   (l + 1, X, M) is pushed when M is not empty. The pop and the push happen in the same cycle.
+  For X = V only bit 0 of M is kept, so the first step pushes (-1, V, 0001) when the base
+  triangle's footprint passes and otherwise leaves the stack empty.
 * Leaf step. Bit c is cleared, and the entry popped when empty, only when the leaf can pop
   (see the next section). Otherwise the step is replayed and the stack is left unchanged.
+
+The level -2 entry is popped by the step that pushes level -1, and after that a path holds at
+most one entry per level from -1 to D - 1, so four entries never overflow. Every ray takes at
+least one node step. A depth-0 ray takes exactly one node step, followed by one leaf step when
+its base triangle passes, and a ray of depth D takes one node step on V and one on each node
+of levels 0 to D - 1 that it reaches.
 
 A node step issued in cycle s reads the record files in cycle s, its tests return and the
 stack is updated at the edge that ends cycle s + 5, and the new top is bypassed to the
@@ -447,16 +482,19 @@ The wait counter clears when the request is accepted and counts core cycles only
 entry is outstanding, saturating at 2^16 - 1. When TIMEOUT is nonzero and the counter reaches
 TIMEOUT or more, the miss times out. Status bit 93 of its ray is set, the ray's count of
 leaves in flight is decremented, the entry is freed and the time-out counter increments. An
-entry matched by a return stops counting, so a leaf that is being filled cannot time out.
-TIMEOUT = 0 disables time-outs. The outcomes when a return, a time-out and a fill meet on one
-entry or one cache index are given in the interface specification.
+entry matched by a return stops counting, so a leaf that is being filled cannot time out. A
+time-out is taken ahead of a return in the same cycle, and the entry that times out does not
+match that return. At most one entry times out per cycle, lowest entry first. TIMEOUT = 0
+disables time-outs. The outcomes when a return, a time-out and a fill meet on one entry or one
+cache index are given in the interface specification.
 
 A return (``fetch_ret_valid`` and ``fetch_ret_ready`` high) is matched by key against every
 outstanding entry, and the oldest matching entry takes it. A return that matches no
 outstanding entry is dropped and counted. ``fetch_ret_ready`` is high while the input
 register of the decoder is empty. A block in that register is matched against the miss
 entries and moves on, and the decoder backs up to it while the fill register waits for the
-slot. A matched block is decoded level by level, then reads its ray's record once to get the
+slot. The entry keeps counting until its block leaves the input register, so the time a
+block waits there counts toward the time-out. A matched block is decoded level by level, then reads its ray's record once to get the
 transform, and waits in the fill register for the slot. Its entry is freed when the fill's
 window starts.
 
@@ -515,29 +553,95 @@ Throughput
 ~~~~~~~~~~
 
 Each window carries 64 tests (16 tiles, four quarters), so back-to-back windows give 16 tests
-per cycle. In the sustained workload (depth-0 rays on cached leaves, one leaf per ray) a
-result leaves every four cycles. A ray then spends about 35 cycles (estimate) from its
-acceptance to its result (the leaf step, the leaf latency and the result queue), so about
-nine rays are in flight at a time, well within the 32 slots.
+per cycle. In the sustained workload (depth-0 rays on cached leaves, one leaf per ray) a result
+leaves every four cycles. Each such ray takes three scheduler steps (the node step on V, the
+leaf step and the step that returns its record), so the scheduler is three quarters busy. A ray
+spends about 40 cycles from its acceptance to its result (estimate: the record write, six
+cycles for the node step, the leaf step, the leaf latency, the step that returns the record and
+the result queue), so about ten rays are in flight at a time, well within the 32 slots.
 
 Tile pipeline
 ~~~~~~~~~~~~~
 
-The stage table of the tile follows from its RTL and is added with the first synthesis. The
-fixed figures are these. The result of quarter q appears at the outputs 10 + q cycles after
-``leaf_valid``, and the outputs are read only in those four cycles. The tile has no reset,
-because the top ignores its outputs outside them. A tile projects the six vertices of its
-level-2 sub-triangle once per leaf.
+The tile has one pipeline for the four quarters of a leaf. ``leaf_valid`` is high in cycle 0,
+and every stage from V2 on handles quarter q in cycle q later than quarter 0.
+
+======== ======= ===============================================================================
+cycle    stage   contents
+======== ======= ===============================================================================
+0        capture selection of the tile's lattice points and displacements by ``tile_index``
+                 (a 16-to-1 AND-OR), leaf and ray words into gated registers
+1        V0      slot select, grid offsets and positions, axis permutation, operand shift by
+                 s[1:0]
+2        V1      shear products, c[kx] 2^18 + K
+3        V2      shift by s[3:2], sums and clamps, corner and shared-vertex registers
+4        A       six 16x16 edge products as carry-save pairs, top-left predicates
+5        B       U, V, W and det, sign select, zero tests, inside test
+6        C       leading one, alignment, Booth recoding of U_n, V_n and W_n, seed table
+7        D       Booth tree of T_n, reciprocal refinement
+8        E       T_n sum, recoding of r1, the three Booth products as carry-save pairs
+9        F       final sums, range test of t, clamps of b1 and b2
+10 + q   out     output registers of quarter q
+======== ======= ===============================================================================
+
+Three vertex units project the six vertices of the level-2 sub-triangle (corners P0, P1, P2
+and midpoints m01, m12, m20) in two cycles, because quarter 0 needs P0, m01 and m20 together.
+The quarters use the corners (P0, m01, m20), (m01, P1, m12), (m20, m12, P2) and
+(m12, m20, m01). The product r0 e is expanded into a table term less r0^2 times the low bits
+of det_n, which is exactly equal and shorter. The reciprocal table is computed in the RTL from
+its formula. Three clock gates serve the capture registers and the two vertex groups, and
+``test_mode`` opens all three.
+
+The tile has no reset. After power-up its outputs are unknown until seven cycles without
+``leaf_valid`` have flushed the pipeline, and the top reads them only 10 to 13 cycles after
+``leaf_valid``.
 
 Top pipeline
 ~~~~~~~~~~~~
 
-The stage tables of the top units follow from their RTL and are added with the first
-synthesis. The fixed figures are these: a node step takes six cycles from issue to reissue, a
-leaf step pops or replays in its third cycle, a window lasts four cycles with the broadcast
-register loaded for cycle 2 and the tile inputs for cycle 3, the tree and merge take three
-cycles and the tmax update one. The stages of the decoder, of the transform constants Kx, Ky
-and Kz, and of the result queue are recorded from the RTL.
+The latencies in this table are fixed by the requirements or by the slot and bound of the
+previous sections, and the testbench measures them at the ports. Cycle 0 is the cycle in
+which the step or window starts.
+
+=============================== =================================================================
+event                           cycle
+=============================== =================================================================
+node step                       record read in 0, stack updated at the end of 5, reissue in 6
+leaf step                       record read in 0, leaf popped or step replayed at the end of 2
+broadcast window                SRAM read or write in 0, tag compare in 1, broadcast register
+                                in 2, tile inputs and ``leaf_valid`` in 3
+tile result of quarter q        10 + q cycles after ``leaf_valid``
+tile to tree                    1 register stage
+tree and quarter merge          3
+tmax compare and write          1, with the count of leaves in flight decremented
+=============================== =================================================================
+
+The remaining stage positions are choices of the present RTL and can change with it.
+
+* Scheduler. Steps are issued by class: leaf steps first, then node steps, then the step
+  that returns a finished ray's record, round-robin within a class. The leaf path can take a
+  leaf when a miss entry is free and no leaf step is in its first two cycles, so at most one
+  leaf step is in flight. A replayed ray is ready again three cycles after it was issued.
+* Finished rays. A ray whose stack is empty and whose count of leaves in flight is zero takes
+  one more step, which reads its record for the tag, the base triangle index and kz. The hit
+  record enters the result queue at the end of that step's third cycle, and the slot is freed
+  then. The step is issued only while the queue count plus such steps in flight is below 4.
+* Records. The static fields are {ray[191:56], ray[31:0]}, split 46, 46, 46 and 30 bits over
+  the four register files, and the top 16 bits of the last file are masked off on write.
+* Footprint test. Each bound of the box becomes a sign test on one corner, because a box edge
+  is at or below zero exactly when some corner is. For each axis the ray's shear picks which
+  displacement end gives the highest and the lowest value, and the offsets (2^22 for x and y,
+  E and tmax for z) are folded into 48-bit constants before the sum.
+* Misses. Every popped leaf reserves a miss entry, cached leaves too, and a cached leaf frees
+  it in cycle 1 of its window when the tag matches. Request order is kept by an 8 x 8 age
+  matrix, and a failed tag compare counts as older than a miss popped in the same cycle.
+* Returns. ``fetch_ret_ready`` is high while the decoder's input register is empty, so at
+  most one block is taken every two cycles. A block is matched as it leaves that register. The
+  last decoder stage is the fill register, which is released in cycle 1 of the fill's window.
+* Events. RAYS counts in the cycle after the accept, RESULTS at the port handshake, and
+  LEAF_HITS and LEAF_FILLS in cycle 1 of the window. The leaf latency runs from the pop (the
+  third cycle of the leaf step) to the first cycle in which tmax holds the result.
+* Idle. The core is idle when all 32 slots are free. Records in the result queue do not count.
 
 Clocks, resets and modes
 ------------------------
@@ -553,8 +657,12 @@ The modes are functional and scan shift. In shift mode ``scan_en`` and ``test_mo
 high and both clocks run at 100 MHz. ``test_mode`` opens all clock gates, holds all SRAM
 chip enables low and holds both resets inactive.
 
-Resets are synchronous, because no ASAP7 scan flop has an asynchronous reset. The tile and the
-flops of the reset synchronizer have no reset.
+Resets are synchronous, because no ASAP7 scan flop has an asynchronous reset. Only control
+registers are reset: valid flags, states, pointers, stack sizes, counters, the configuration
+copy and the handshake flops. Datapath registers have no reset. They hold the per-ray data
+words (tmax, best hit and stack contents), the record files, the cache lines, the pipeline
+data of every unit and the whole tile, and each of them is written before it is read, under a
+control register that does reset. The flops of the reset synchronizer have no reset either.
 ``core_rst_n`` is asynchronous at the pin and passes a two-flop reset synchronizer
 (``mti_reset_sync``), whose output resets the core domain. ``fabric_rst_n`` follows the
 AHB-Lite convention and is used directly in the fabric domain, so the slave leaves reset on
@@ -573,159 +681,275 @@ clears on a core reset and sets with the first load after it, and ``ray_ready`` 
 while it is clear. The register map, the crossings and the behaviour of each reset are given
 in the interface specification.
 
+Constraints
+-----------
+
+The constraints are written by level and mode. The functional and shift mode files set case
+analysis and the shift periods, and then read the flow constraints of their level, which
+create the clocks and the budgets. The flow reads the flow constraints alone. Budgets count
+from the mean clock arrival at the macro's registers, and every port has a minimum delay of 0,
+so hold is checked against a zero external hold.
+
+Timing takes 5% OCV (derates of 0.95 and 1.05 on every cell and net). The SRAMs and
+record files have a typical view only and take 10% on their cell delays. Every data input is
+driven by a BUFx4 cell (a neighbouring block's port buffer) and both clock inputs by a BUFx8
+cell (a leaf buffer of the SM's tree). Every output carries 6 fF, the input of a BUFx4 cell
+(about 0.5 fF) plus 30 um of M4 or M5 before the first repeater at 0.17 fF per um (about
+5.2 fF), rounded up. The driving cells are left out when a block's timing views are written,
+because the model would count the clock driver into every arc.
+
+============================================== =========== ========= ==========
+ports                                          clock       input     output
+============================================== =========== ========= ==========
+``ray_valid``, ``ray_data``, ``ray_ready``     core_clk    400 ps    400 ps
+``res_ready``, ``res_valid``, ``res_data``     core_clk    450 ps    450 ps
+fetch request and return                       core_clk    550 ps    500 ps
+AHB-Lite and ``fabric_rst_n``                  fabric_clk  1.0 ns    1.0 ns
+``scan_in``, ``scan_out`` (chains 0 to 31)     core_clk    40%       45%
+``scan_in[32]``, ``scan_out[32]``              fabric_clk  40%       45%
+``scan_en``, ``test_mode``                     core_clk    20%
+============================================== =========== ========= ==========
+
+The port budgets of the functional ports come from the requirements and keep their absolute
+values in shift mode. The scan ports lie beside the ray and result ports and take the same
+share of their clock's period as those ports, 40% in and 45% out. At the 10 ns shift period
+that is 4.0 ns and 4.5 ns, which leaves the macro more than 5 ns for a route across the die.
+The scan ports are sampled only while ``scan_en`` is high and read only by the tester, so the
+flow constraints cut their setup paths outside shift mode and keep their hold checks.
+``scan_en`` and ``test_mode`` come registered from the SM's test controller at the south edge
+and leave 80% of the cycle to the buffer tree across the die. Both sign-off modes hold them by
+case analysis, and the flow holds ``test_mode`` at 0, because it only opens clock gates and
+holds resets and SRAM enables, which the shift mode times at 10 ns.
+
+The tile budgets are the project's own. Every tile input is driven by a channel repeater
+register of the top, whose share is its clock-to-output (about 60 ps with derate) and a route
+of at most about 100 um (about 50 ps buffered on M4 and M5 at SS, from 2 kohm and 19 fF per 100
+um). With margin for the detours of the 495-bit bus the top takes 400 ps, and the tile keeps
+600 ps less uncertainty and setup from its pin to its first register. Tile results reach the
+hit tree's registers in the band one stage later. The farthest tiles, in row 3, are about 200
+um of route away (about 100 ps), and with the tree register's setup, the uncertainty, derate
+and margin the top takes 500 ps. The tile keeps 500 ps for its output register and its route to
+the pin.
+
+============================================ ========= =========
+tile ports                                   input     output
+============================================ ========= =========
+``tile_index``, ``leaf_*``, ``ray_*``        400 ps
+``hit``, ``hit_t``, ``hit_b1``, ``hit_b2``             500 ps
+``scan_in``, ``scan_en``, ``test_mode``      40%
+``scan_out``                                           50%
+============================================ ========= =========
+
+The two clocks are asynchronous, and no clock groups are used, because they would remove the
+bounds below. Each crossing either passes a synchronizer or carries a word held under the
+request and acknowledge handshake, and is bounded to one period of the capturing clock, so a
+held word settles before the synchronized request or acknowledge that qualifies it.
+
+======================================== ========== =====================================================
+path                                     bound      reason
+======================================== ========== =====================================================
+``core_rst_n`` to the reset synchronizer one core   asynchronous pin, only its release is bounded, hold
+                                         period     is not checked
+``fabric_clk`` to ``core_clk``           1.0 ns     request (three flops) and fabric reset status (two
+                                                    flops) synchronizers and held configuration words
+``core_clk`` to ``fabric_clk``           2.5 ns     acknowledge and status synchronizers and held
+                                                    snapshot counters
+``fabric_rst_n`` to the core's status    2.0 ns     the 1.0 ns input budget of the pin plus one core
+synchronizer                                        period
+======================================== ========== =====================================================
+
+Each bound is a maximum delay that ignores clock latency. Hold is cut on the first three
+paths, and the last keeps the hold check of the AHB-Lite budget. In shift mode the bounds
+follow the 10 ns periods.
+
 Scan
 ----
 
 The macro has 33 scan chains, ``scan_in[32:0]`` on the west edge and ``scan_out[32:0]``
-opposite on the east edge. Each tile has two chains, and top chain 2k + i runs through a
-share of the top's core-domain flops and then through chain i of tile k. Chain 32 holds the
-fabric-domain flops. In the RTL the scan path is wires only, with ``scan_out[32]`` driven by
-``scan_in[32]`` and the tile's ``scan_out`` tied low. Flops are swapped for scan flops after
-the floorplan and stitched by location after the first global placement. The ASAP7 scan flop
-has only a QN output, so chains invert, and the shift simulation allows for it.
+opposite on the east edge. In the RTL the scan path is wires only: ``scan_in[2k + i]`` feeds
+chain i of tile k, whose ``scan_out[i]`` drives ``scan_out[2k + i]``, the tile ties its
+``scan_out`` low, and ``scan_out[32]`` is driven by ``scan_in[32]``. The flow builds the
+chains on the database.
 
-With about 3,500 flops per tile and 8,300 core flops at the top (estimates), a core chain is
-about 1,750 + 260 = 2,010 flops long, or 20 us of shift at 100 MHz.
+* After the power grid, every DFFHQNx1, x2 and x3 is replaced by the SDFHx1, x2 or x3 of the
+  same threshold voltage, with SE on ``scan_en``. The flops of the synchronizers (19 at the
+  top) stay out of the chains.
+* After global placement the chains are stitched by location. The tile's 2,799 flops are
+  split at their median x into two chains of 1,400 and 1,399 flops, each ordered down and up
+  columns 4 um wide.
+* Top chain k (0 to 31) takes the top's core-domain flops nearest to its tile pin, at most 1.5
+  times an even share (622 flops), ordered in columns 8 um wide, and then enters tile k/2 at
+  ``scan_in[k mod 2]``. In the first top placement 28 chains take 20 to 622 flops and four take
+  none. Chain 32 holds the 145 fabric-domain flops.
+
+The ASAP7 scan flop has only a QN output, so every chain inverts, and the shift simulation
+allows for it. The longest chain holds at most 622 + 1,400 = 2,022 flops, or 20.2 us of
+shift at 100 MHz.
 
 Floorplan
 ---------
 
-The figures in this section are first estimates from the cell counts of the plan, and every
-one of them is recomputed from the first synthesis.
+The figures in this section come from the first placements of both levels (run records *Tile
+placement* and *Top placement*). The flow computes every size from the synthesized netlist and
+finds macros and ports by query, so the figures move with the RTL. The clock tree has not been
+built, so every timing figure below rests on ideal clocks, and the SRAM timing on their
+typical-only models. Those figures are estimates.
 
 Tile outline
 ~~~~~~~~~~~~
 
-The tile is square at 58% starting utilization. With 3,500 scan flops at 0.36 um2
-(SDFHx1 is 1.35 x 0.27 um) and 22,500 other cells at about 0.13 um2 (full adders are
-0.20 um2, half adders 0.13 um2), the cell area is::
+The tile is square at 58% starting utilization of its cells with scan. Each flop grows by
+0.0729 um2 when it becomes a scan flop (SDFHx1 is 1.35 x 0.27 um, DFFHQNx1 1.08 x 0.27 um)::
 
-    3,500 x 0.36 + 22,500 x 0.13 = 1,260 + 2,925 = 4,185 um2
-    side = sqrt(4,185 / 0.58) = 85 um
+    A_scan = 3,872.5 + 0.0729 x 2,799 = 4,076.5 um2
+    core   = sqrt(4,076.5 / 0.58) = 83.84 um
+    side   = 83.84 + 2 x 0.54 = 84.92 um, rounded to 0.024 + 0.048 k: 84.936 um
+
+The side is an odd number of half M4 pitches, so a copy mirrored about x keeps its side pins
+on the top's M4 tracks (pitch 0.048 um, offset 0.012 um). The core is 83.808 x 83.700 um from
+(0.54, 0.54), whole sites of 0.054 um and whole rows of 0.27 um. Utilization with scan is
+58.1% at the start and 59.8% after placement, with taps every 25 um and a placement density
+of 0.70.
 
 A tile has 794 pins: 730 broadcast inputs (``leaf_valid``, ``leaf_disp``, the corner and edge
 vectors and the ray transform), 53 result outputs, the clock, ``tile_index``, two scan inputs
-and outputs, ``scan_en`` and ``test_mode``. They lie on the edge that faces the band (the
-north edge in R0) and on the halves of the side edges next to it. At one pin per four tracks
-(0.192 um on M5 and on M4) the north edge holds 442 pins and the two half side edges 221
-each, 884 in all.
+and outputs, ``scan_en`` and ``test_mode``. They lie on the north edge on M5 and on the north
+halves of the side edges on M4, with ``core_clk`` in the middle of the north edge. At one pin
+per four tracks (0.192 um) the north edge holds 442 pins and each half side edge 221, 884 in
+all. Signals route on M2 to M5 and the clock on M4 and M5.
 
 Top outline and regions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is six tile columns wide with 10 um channels and 5 um margins, and 1.6 times as wide
-as it is high::
+The top is six tile columns wide with 5 um margins and channels of at most 10 um, and 1.6
+times as wide as it is high. Widths are rounded up to 0.432 um (sites and tracks), heights to
+2.16 um (rows and tracks), and the tile pitch down to the 0.048 um track::
 
-    width  = 2 x 5 + 6 x 85 + 5 x 10 = 570 um
-    height = 570 / 1.6 = 356 um
-    band   = 356 - 2 x 5 - 3 x 85 - 10 = 81 um
+    width  = 2 x 5 + 6 x 84.936 + 5 x 10 = 569.616 um, rounded up: 569.808 um
+    height = 569.808 / 1.6 = 356.13 um, rounded up: 356.400 um (aspect 1.599)
+    pitch  = floor((84.936 + 10) / 0.048) x 0.048 = 94.896 um, channels of 9.96 um
+    band   = 266.304 - 184.968 = 81.34 um
 
-================ ============ ======== =====================================================
-region           y (um)       height   contents
-================ ============ ======== =====================================================
-margin           351 to 356   5
-row 1            266 to 351   85       six tiles, mirrored about x so that their pins face
-                                       the band
-hub band         185 to 266   81       all other core logic, west to east in data-flow
-                                       order: ray input and record files, traversal, leaf
-                                       queue and cache SRAMs in the centre, decoder,
-                                       broadcast, hit tree, result
-row 2            100 to 185   85       six tiles
-channel          90 to 100    10
-row 3            5 to 90      85       four tiles in columns 1 to 4, and the south-east
-                                       annex in columns 5 and 6 (AHB slave, reset
-                                       synchronizers, clock root, test control, keep-out)
-margin           0 to 5       5
-================ ============ ======== =====================================================
+The core runs from (5.022, 5.13) to (564.786, 351.27). Columns 1 to 6 start at x = 5.040,
+99.936, 194.832, 289.728, 384.624 and 479.520 um.
 
-Column c (1 to 6) starts at x = 5 + 95 (c - 1). The band height is what the 1.6:1 outline
-leaves after three tile rows, so it is not sized by its logic. The top's 25,000 cells
-(about 8,300 flops at 0.36 um2 and 16,700 other cells at 0.13 um2, 5,200 um2) and the
-macros with their 2 um halos (about 9,400 um2) use about a quarter of the band and annex,
-which leaves room for the broadcast and result buses and their repeaters.
+================ ==================== ======== ===============================================
+region           y (um)               height   contents
+================ ==================== ======== ===============================================
+row 1            266.304 to 351.240   84.94    six tiles, MX, pins facing south to the band
+hub band         184.968 to 266.304   81.34    all other core logic, west to east in data-flow
+                                               order: ray input and record files, traversal,
+                                               leaf queue and cache SRAMs in the centre,
+                                               decoder, broadcast, hit tree, result
+row 2            100.032 to 184.968   84.94    six tiles, R0, pins facing north to the band
+channel          90.072 to 100.032    9.96
+row 3            5.136 to 90.072      84.94    four tiles in columns 1 to 4, R0, and the
+                                               south-east annex in columns 5 and 6 (AHB slave,
+                                               reset synchronizers, clock root, test control,
+                                               keep-out)
+================ ==================== ======== ===============================================
 
-Macro placement
-~~~~~~~~~~~~~~~
+The band height is what the 1.6:1 outline leaves after three tile rows, so it is not sized by
+its logic. The top's own cells take 8,803 um2 after synthesis and 9,782 um2 with scan, in
+about 71,000 um2 of core outside the macros: 13.7% at the start and 18.6% after placement.
+Timing-driven placement added 3,495 um2 of buffers, most of them on the broadcast.
 
-================= ======= ============================== ==================== =================================
-macro             count   place                          orientation          reason
-================= ======= ============================== ==================== =================================
-mti_tile          6       row 1, columns 1 to 6          MX                   pins face the band
-mti_tile          6       row 2, columns 1 to 6          R0                   pins face the band
-mti_tile          4       row 3, columns 1 to 4          R0                   pins face the channel
-fakeram_256x64    9       a row across the band centre,  pairs in MY and R0   pins of a pair face one channel
-                          x about 186 to 384
-fakeregfile_32x46 4       west end of the band           pairs in MY and R0   next to the ray pins
-================= ======= ============================== ==================== =================================
+Tiles
+~~~~~
 
-Tiles are numbered 0 to 5 along row 1, 6 to 11 along row 2 and 12 to 15 along row 3, west to
-east. The hit tree does not depend on this order. A cache SRAM is 16.72 x 42.0 um with its
-pins on M4 along its west edge, so it stands upright (R0 or MY only). The nine SRAMs form four
-pairs and a single one. Each pair places one MY and one R0 macro with their pin edges facing
-a shared channel of about 8 um, and the row is about 200 um wide (estimate). The row is
-centred vertically in the band, which leaves about 17 um of rows above and below it outside
-the halos. A record file is 6.08 x 16.8 um, with its pins on the west edge, and the four
-files stand as two pairs in the same manner next to the ray input.
+The first level of the hit tree merges tiles 4g to 4g + 3 (group g), so each group stands
+together. Against a floorplan that numbered the tiles row by row, this lowered the TNS of the
+placed top from -32.3 ns to -20.6 ns.
+
+======= ======================================== ================
+group   tiles                                    place
+======= ======================================== ================
+0       0 and 1 in row 1, 2 and 3 in row 2       columns 1 and 2
+1       4 and 5 in row 1, 6 and 7 in row 2       columns 3 and 4
+2       8 and 9 in row 1, 10 and 11 in row 2     columns 5 and 6
+3       12 to 15 in row 3                        columns 1 to 4
+======= ======================================== ================
+
+Row 1 is placed at y = 266.304 um in MX, row 2 at 100.032 um and row 3 at 5.136 um in R0.
+Row 3 takes its broadcast and result wires from the channel between rows 2 and 3 and over
+row 2 on M6 and M7, which the tiles do not use.
+
+SRAMs and record files
+~~~~~~~~~~~~~~~~~~~~~~
+
+A cache SRAM is 16.72 x 42.0 um with its pins on M4 along its west edge, so it stands
+upright (R0 or MY only). The nine SRAMs form one row centred in x and in the band's height
+(y = 204.624 um, x from 175.152 to 394.816 um): four pairs, each an MY and an R0 macro with
+their pin edges facing a 12 um channel, 3 um apart, and the ninth in R0 with a 12 um channel
+on its west. About 17 um of rows remain above and below the row outside its 2 um halo.
+
+A record file is 6.08 x 16.8 um with its pins on the west edge. The four files stand 30 um
+from the west core edge next to the ray input, as two MY and R0 pairs around an 8 um
+channel, stacked 3 um apart about the band's middle (x = 35.040 and 49.152 um, y = 207.312 and
+227.136 um).
 
 Pins
 ~~~~
 
-======== ===== ================================================== ==========================
+======== ===== ================================================== ===============================
 edge     pins  ports                                              placement
-======== ===== ================================================== ==========================
-west     227   ``ray_valid``, ``ray_ready``, ``ray_data[191:0]``, within the band's height,
-               ``scan_in[32:0]``                                  M4
-east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,  opposite their west
-               ``scan_out[32:0]``                                 partners, M4
-north    564   the fetch request and return ports                 centred above the cache
-                                                                  SRAMs, M5
-south    92    clocks, resets, AHB-Lite, ``scan_en``,             in the annex, with
-               ``test_mode``                                      ``core_clk`` next to the
-                                                                  keep-out, M5
-======== ===== ================================================== ==========================
+======== ===== ================================================== ===============================
+west     227   ``ray_valid``, ``ray_ready``, ``ray_data[0]`` to   M4, in this order, centred in
+               ``ray_data[191]``, ``scan_in[0]`` to               the band at a pitch of
+               ``scan_in[32]``                                    0.336 um (seven tracks)
+east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,  M4, each at the y of its west
+               ``scan_out[32:0]``                                 partner
+north    564   the fetch request and return ports                 M7, in a window of
+                                                                  564 x 0.192 = 108.29 um
+                                                                  centred on the die
+south    92    ``core_clk`` 1 um west of the keep-out, and        M7
+               under the annex ``core_rst_n``, ``fabric_clk``,
+               ``fabric_rst_n``, AHB-Lite, ``scan_en``,
+               ``test_mode``
+======== ===== ================================================== ===============================
 
 ``res_data[n]`` lies at the same offset on the east edge as ``ray_data[n]`` on the west edge,
 ``res_valid`` and ``res_ready`` opposite ``ray_valid`` and ``ray_ready``, and ``scan_out[n]``
-opposite ``scan_in[n]``, so mirrored SMs route both ports through one channel. At one pin per
-four tracks (0.192 um) the west pins take 44 um of the band's 81 um, and the north pins
-take 108 um. The fetch wires reach the band over row 1 on M6 and M7, which the tiles do not
-use.
+opposite ``scan_in[n]``, so mirrored SMs route both ports through one channel. The 227 west
+pins span 75.9 um of the band's 81.34 um, so both ports enter the band without crossing a
+tile. Signals route on M2 to M7 and the clock on M4 to M7.
 
 Channels and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
 
-The channels between tile columns and between rows 2 and 3 are 10 um wide and hold
-repeaters and clock buffers. The channel between rows 2 and 3 also carries the broadcast and
-result buses of row 3, together with M6 and M7 over row 2. A 20 x 20 um keep-out fills the
-south-east corner (x 550 to 570, y 0 to 20) for the SM's thermal and process monitor. It is
-blocked for placement and for routing on every layer, power included, and no pin lies on its
-20 um of the south or east edge.
+The channels between tile columns and between rows 2 and 3 are 9.96 um wide and hold
+repeaters and clock buffers. A 20 x 20 um keep-out fills the south-east corner of the die
+(x from 549.808 to 569.808 um, y from 0 to 20 um) for the SM's thermal and process monitor. It
+carries a placement blockage and an obstruction on every routing layer, the rows stop at its
+west edge, and no pin lies on its 20 um of the south or east edge.
 
 Clocking
 --------
 
-``core_clk`` enters at the south edge next to the keep-out (x about 545 um). The root buffer
-sits in the annex. The trunk runs west in the annex to the channel between columns 4 and 5
-(x = 380 um) and climbs it on M7 with low-Vt buffers. Where it crosses the channel between
-rows 2 and 3 a branch feeds row 3 along that channel, because the tiles of row 3 have their
-clock pins on their north edges. In the band the trunk feeds a spine rooted at the band's
-centre (x = 285 um), with one drop per tile column that serves the row 1 tile, the row 2
-tile and the band flops of that column.
+``core_clk`` enters on the south edge 1 um west of the keep-out (x = 548.808 um). The root
+buffer sits in the annex. The trunk runs west in the annex to the channel between columns 4
+and 5 (x = 379.6 um) and climbs it on M7 with low-Vt buffers. Where it crosses the channel
+between rows 2 and 3 a branch feeds row 3 along that channel, because the tiles of row 3 have
+their clock pins on their north edges. In the band the trunk feeds a spine rooted at the
+band's centre (x = 284.9 um), with one drop per tile column that serves the row 1 tile, the
+row 2 tile and the band flops of that column.
 
-========================================= ============= ====================================
+========================================= ============= ======================================
 path                                      length        segments (um)
-========================================= ============= ====================================
-pin to the tile of row 3, column 1        about 593 um  165 west, 95 north, 333 west
-pin to a tile of row 1 or 2, column 1     about 760 um  165 west, 225 north, 95 to the spine
-or 6                                                    centre, 238 along it, 41 to the pin
-========================================= ============= ====================================
+========================================= ============= ======================================
+pin to the tile of row 3, column 1        about 601 um  169 west, 95 north, 332 west, 5 to the
+                                                        pin
+pin to a tile of row 1 or 2, column 1     about 768 um  169 west, 226 north, 95 to the spine
+or 6                                                    centre, 237 along it, 41 to the pin
+========================================= ============= ======================================
 
 The insertion delay from the pin to every flop, tiles included, is at most 595 ps at SS and
 at FF. A tile's own tree may take 180 ps, which leaves 415 ps from the pin to the tile clock
 pins. At 0.42 to 0.51 ps per um for a buffered M7 route at SS (the rate used in the design
-review) the longest path takes 318 to 385 ps, within the 415 ps. The shorter row 3 branch is padded to the same latency, and the
-band flops are balanced against the tile flops, not against the tile pins. The 100 ps of skew
-is shared as follows (an allocation of this plan).
+review) the longest path takes 323 to 392 ps, which leaves 23 ps at the slow end. The shorter
+row 3 branch is padded to the same latency, and the band flops are balanced against the tile
+flops, not against the tile pins. The 100 ps of skew is shared as follows (an allocation of
+this plan).
 
 ============================================== ======
 part                                           skew
@@ -735,22 +959,31 @@ between the clock pins of the 16 tiles         30 ps
 top flops against the tile flops               30 ps
 ============================================== ======
 
-``fabric_clk`` enters at the south edge in the annex and has a small tree of its own there.
-It has no insertion limit, but the tree is kept short to meet the 1.0 ns AHB port budgets.
+These figures are estimates until the clock tree is built. ``fabric_clk`` enters on the south
+edge under the annex and has a small tree of its own there. It has no insertion limit, but
+the tree is kept short to meet the 1.0 ns AHB-Lite budgets.
 
 Power grid
 ----------
 
-Power is carried on M8 and M9 at the top, and the M9 straps are the macro's supply pins. M6
-and M7 straps run over the band, the annex and the tiles and land on the M5 supply straps of
-each tile. A tile has M1 and M2 rails along its rows and vertical M5 straps, which are its
-supply pins. The SRAMs and record files have M4 supply pins and are tied to M5 straps over
-them.
+=========== ============================================ ==========================================
+level       straps                                       connection
+=========== ============================================ ==========================================
+mti_tile    M1 and M2 rails, M5 straps 0.12 um wide,     the M5 straps are the tile's supply pins
+            VDD and VSS 0.072 um apart, 2.16 um pitch
+mti_top     M1 and M2 rails, M5 0.12 um at 5.4 um, M6    M9 straps are the macro's supply pins,
+            0.288 um at 5.4 um, M7 0.544 um at 10.8 um,  tiles join the M6 straps from their M5
+            M8 and M9 1.6 um at 21.6 um                  pins, SRAMs and record files join the M5
+                                                         straps from their M4 pins
+=========== ============================================ ==========================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those between M8 and M9
+0.114 um.
 
 The static IR drop is limited to 3% per rail, or 18.9 mV at 0.63 V, and the drops of the two
 levels add. The limit is shared as 0.5% (3.15 mV) inside a tile and 2.5% (15.75 mV) at the
 top, because the tile is small and densely strapped while the top carries the whole current
-over 570 um.
+over 570 um. Both shares stand in the locked limits of their level.
 
 =================================== ========= ========= ========
 load                                power     current   count
@@ -762,17 +995,18 @@ all macros                          20.4 mW   32.4 mA
 
 Inside a tile the rails of M1 and M2 in parallel have 27.9 ohm per um. A rail between two
 M5 straps of pitch p, fed at both ends and carrying the current of a 0.54 um row pair, drops
-J x 0.54 um x 27.9 ohm/um x p^2 / 8 at a current density J. With M5 straps at a pitch of
-2.16 um the rails use a third of the tile's share only above 120 uA/um2 (about 550 mW per
-tile), so the tile's share goes to the M5 straps. An M5 strap of 0.12 um (3.86 ohm per um)
-collects 2.16 um of width between the points where the top's M6 straps land on it. With M6
-straps every 10.8 um over the tiles, the strap stays within 3.15 mV up to 26 uA/um2, or about
-118 mW per tile. The tile's power comes from the activity of the sustained workload once the
-netlist exists, and it must lie below that figure.
+J x 0.54 um x 27.9 ohm/um x p^2 / 8 at a current density J, which is 1.05 mV at 120 uA/um2
+with p = 2.16 um. An M5 strap of 0.12 um (3.86 ohm per um) collects 2.16 um of width between
+the points where the top's M6 straps of its net land on it, 5.4 um apart, and drops 3.15 mV
+alone at 104 uA/um2. Rails and straps together reach the tile's 3.15 mV at about 80 uA/um2,
+or about 350 mW per tile (a hand estimate). The tile's power comes from the activity of the
+sustained workload on the netlist, which has not been analysed yet, and it must lie below
+that figure.
 
-The densest load at the top is the SRAM row in the band centre, 28.6 mA in about 200 x 42 um.
-The M8 and M9 pitch over the band is set at least as dense as over the tiles, and the top's
-15.75 mV is checked by the static IR analysis of the sign-off with the macro figures above.
+The densest load at the top is the SRAM row in the band centre, 28.6 mA in about 220 x 42 um.
+The M8 and M9 pitch is the same over the band as over the tiles, and the top's 15.75 mV is
+checked by the static IR analysis of the sign-off with the macro figures above, which has not
+been run yet.
 
 Verification
 ------------

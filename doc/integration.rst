@@ -1,0 +1,221 @@
+Sabarmati-MTI integration notes
+===============================
+
+Sabarmati-MTI is one hard macro of 569.808 x 356.400 um in ASAP7, and every SM places the same
+macro without change. Rays enter on the west edge and hit records leave on the east edge, in
+the same band of offsets. Leaf blocks are fetched from the L1 over the north edge, and the
+clocks, resets, AHB-Lite slave and test controls are on the south edge. A 20 x 20 um keep-out
+at the south-east corner holds the SM's thermal and process monitor. The ports, registers and
+behaviour at the ports are specified in the interface specification, and the floorplan, power
+grid and clock plan are derived in the design specification.
+
+.. figure:: mti_top_place.png
+
+   The first placement of the top: tiles in three rows, the hub band with the row of cache
+   SRAMs, the south-east annex and the keep-out.
+
+Hand-off views
+--------------
+
+The Makefile builds the macro through placement today. Routing, the clock tree and the macro's
+own views come in the next milestone, so only the constraints can be handed off now.
+
+============ ================================================ ==========================================
+view         contents                                         state
+============ ================================================ ==========================================
+GDS          merged layout of the top and its 16 tiles        not built yet
+LEF          abstract with pins, obstructions and the         not built yet
+             supply pins on M9
+Liberty      timing model at SS (0.63 V, 100 C), TT           not built yet
+             (0.70 V, 25 C) and FF (0.77 V, 0 C)
+netlist      routed netlist of the top with tiles as blocks   not built yet (``make synth-mti_top``
+                                                              writes build/mti_top/synth.v, the
+                                                              synthesized netlist before scan and
+                                                              placement)
+SPEF         parasitics of the routed top                     not built yet
+SDC          constraints of both modes                        built: constraints/mti_top.sdc with
+                                                              constraints/mti_top_func.sdc or
+                                                              constraints/mti_top_shift.sdc
+============ ================================================ ==========================================
+
+The tile's views are already written the way the macro's will be. ``make abstract`` writes
+build/mti_tile/views/mti_tile.lef and mti_tile_ss.lib, mti_tile_tt.lib and mti_tile_ff.lib from
+the placed tile, for use by the top only. Each Liberty model of the macro must give every
+port's setup and hold and the clock latency within 10 ps of the routed macro's own timing at
+its corner, and a script will check this when the models exist.
+
+Outline and pins
+----------------
+
+The die runs from (0, 0) to (569.808, 356.400) um and has no pins inside its outline. Its
+height is a whole number of 2.16 um steps and its width of 0.432 um steps, so the outline
+sits on the row, site and track grids.
+
+======== ===== ==================================================== =========================================
+edge     pins  ports                                                placement
+======== ===== ==================================================== =========================================
+west     227   ``ray_valid``, ``ray_ready``, ``ray_data[0]`` to     M4, from south to north in this order,
+               ``ray_data[191]``, ``scan_in[0]`` to ``scan_in[32]`` 0.336 um apart, within y = 184.968 to
+                                                                    266.304 um
+east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,    M4, each at exactly the y of its west
+               ``scan_out[32:0]``                                   partner
+north    564   ``fetch_req_*``, ``fetch_ret_*``                     M7, within x = 230.76 to 339.05 um
+south    92    ``core_clk``                                         M7, at x = 548.808 um
+               ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,    M7, within x = 384.66 to 546.81 um
+               ``ahb_*``, ``scan_en``, ``test_mode``
+======== ===== ==================================================== =========================================
+
+The order of the north and south pins inside their windows is chosen by the pin placer and is
+read from the LEF. The west and east offsets are fixed by the flow and checked by the
+floorplan check on every run.
+
+``res_data[n]`` lies at the same y as ``ray_data[n]``, ``res_valid`` and ``res_ready`` at the
+y of ``ray_valid`` and ``ray_ready``, and ``scan_out[n]`` at the y of ``scan_in[n]``. A macro
+mirrored about the y axis therefore presents its result port exactly where an unmirrored
+macro presents its ray port. Two SMs placed as mirror images can run the ray bus of one and
+the result bus of the other through the one channel between them on straight tracks of equal
+length, and the scan chains pass the same way. The east edge has no pins at the offsets of
+``ray_data[96]`` to ``ray_data[191]``.
+
+Keep-out and monitor
+--------------------
+
+The keep-out covers x = 549.808 to 569.808 um and y = 0 to 20 um. The macro places no cell
+there, has an obstruction on every routing layer from M1 to M9 over it, and stops its rows and
+power straps at its edges. No pin lies on its 20 um of the south or east edge. The chip
+places the monitor in the keep-out and routes to it from outside the macro.
+
+Power
+-----
+
+============ ============================================================================
+item         value
+============ ============================================================================
+supply pins  vertical M9 straps, 1.6 um wide, one VDD and one VSS every 21.6 um
+grid         M1 and M2 rails, M5 to M7 straps, M8 and M9 at 21.6 um
+IR drop      3% per rail (18.9 mV at 0.63 V) from the M9 pins to every cell, shared as
+             2.5% (15.75 mV) in the top and 0.5% (3.15 mV) in each tile
+SRAM loads   2.0 mW per 256x64 SRAM (nine) and 0.6 mW per 32x46 record file (four)
+============ ============================================================================
+
+The macro's share of the IR drop starts at its M9 pins, so the chip grid's own drop up to
+those pins comes on top of it. The chip's M9 and higher grid must meet the M9 straps at
+their 21.6 um pitch. The macro's total power has not been analysed yet.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge at x = 548.808 um, 1 um west of the keep-out, where the
+macro's clock trunk starts. The insertion delay from this pin to every flop, tiles included,
+must not exceed 595 ps at SS and at FF, with at most 100 ps of skew. The macro's tree takes
+the whole budget, 180 ps of it inside each tile, and its latency will be stated in the
+Liberty models. The chip's tree delivers ``core_clk`` at the pin through a leaf buffer of BUFx8
+size or less, and must be balanced against that latency.
+
+``fabric_clk`` enters on the south edge under the annex, driven the same way. It is
+asynchronous to ``core_clk`` and has no insertion limit.
+
+============ ============ =========== ============ =============
+clock        functional   shift       setup        hold
+                                      uncertainty  uncertainty
+============ ============ =========== ============ =============
+``core_clk`` 1.0 ns       10 ns       30 ps        8 ps
+fabric_clk   2.5 ns       10 ns       75 ps        8 ps
+============ ============ =========== ============ =============
+
+Port budgets
+------------
+
+The budgets are the delays outside the macro, measured from the mean clock arrival at the
+macro's registers. They assume that every input is driven by a buffer of BUFx4 size and that
+every output sees at most 6 fF, the input of a BUFx4 buffer and at most 30 um of M4 or M5
+before the chip's first repeater. Every port has a minimum delay of 0. An input may change at
+the clock edge at the macro's registers, and an output may change right after it, so the
+chip's receiving registers need their own hold margin.
+
+============================================================ ========== ============ ======
+ports                                                        clock      input        output
+============================================================ ========== ============ ======
+``ray_valid``, ``ray_data``, ``ray_ready``                   core_clk   400 ps       400 ps
+``res_ready``, ``res_valid``, ``res_data``                   core_clk   450 ps       450 ps
+``fetch_req_ready``, ``fetch_ret_valid``, ``fetch_ret_data`` core_clk   550 ps
+``fetch_req_valid``, ``fetch_req_addr``, ``fetch_ret_ready`` core_clk                500 ps
+``ahb_*``, ``fabric_rst_n``                                  fabric_clk 1.0 ns       1.0 ns
+``scan_in[31:0]``, ``scan_out[31:0]``                        core_clk   4.0 ns       4.5 ns
+``scan_in[32]``, ``scan_out[32]``                            fabric_clk 4.0 ns       4.5 ns
+``scan_en``, ``test_mode``                                   core_clk   static
+``core_rst_n``                                               none       asynchronous
+============================================================ ========== ============ ======
+
+The functional budgets apply in both modes, and the scan budgets are 40% and 45% of the
+10 ns shift period. ``scan_en`` and ``test_mode`` are held at one value through
+each mode, and the flow gives them 20% of the core period so that they can come registered
+from the SM's test controller at the south edge.
+
+Resets and start-up
+-------------------
+
+Both resets are synchronous inside the macro, so both clocks must run while either reset is
+asserted. ``core_rst_n`` may be asserted and released at any time and passes a two-flop
+synchronizer. ``fabric_rst_n`` is the AHB-Lite reset, released on a ``fabric_clk`` edge. Each
+pulse must last at least 8 cycles of the slower clock (20 ns), so that each domain sees the
+other's reset through its status synchronizer. ``test_mode`` holds both resets inactive and
+must be low in functional operation.
+
+Only control registers are reset. Datapath registers (the per-ray data words, the record
+files, the cache lines and the pipeline data) have no reset and are never read before they
+are written. The data outputs ``res_data`` and ``fetch_req_addr`` are therefore unknown until
+their valid is first asserted.
+
+A reset of one domain alone leaves the other running, with the outcomes given in the
+interface specification. At power-up software brings the macro up in this order:
+
+1. Hold both resets low for at least 20 ns with both clocks running, then release them.
+2. Poll STATUS until it reads 0x2 (core out of reset and idle, no transfer pending). The
+   macro has then loaded its reset configuration (base 0, TIMEOUT 4096), and ``ray_ready``
+   can already be high. The first read after a fabric reset returns 0 whatever the state, so
+   a read of 0 does not count.
+3. Write TIMEOUT if the reset value does not suit the L1. The L1's latency, from request to
+   the first offer of its return, must stay at least 128 cycles below TIMEOUT, because the
+   macro itself can hold a return for about 80 cycles before it is matched.
+4. Write BASE_LO and then BASE_HI with the leaf table base, a multiple of 64. The BASE_HI
+   write commits the base, and the core applies it at once, because no ray is in flight.
+5. Poll STATUS until it reads 0x2 again, then let the traversal unit send rays.
+
+The traversal unit must not send rays between steps 1 and 5, although ``ray_ready`` is
+high, because they would fetch from address 64 x key. After a core reset alone the macro
+reloads the base and TIMEOUT from its AHB-Lite registers by itself and raises ``ray_ready``
+once the reload has been applied, so no write is needed. The base must then not change until
+every request accepted before the reset has been answered. After a fabric reset alone software writes TIMEOUT, BASE_LO and BASE_HI again.
+
+Scan
+----
+
+The macro has 33 scan chains, ``scan_in[n]`` on the west edge and ``scan_out[n]`` opposite
+on the east edge. Chains 0 to 31 are clocked by ``core_clk``, and chain 2k + i ends in chain i
+of tile k. Chain 32 holds the fabric-domain flops and is clocked by ``fabric_clk``. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
+
+Every ASAP7 scan flop has only an inverting output, so the data inverts once at every flop
+of a chain. In the first top placement the longest chain holds about 2,020 flops (up to 622
+of the top and 1,400 of a tile), or 20.2 us of shift. The lengths change with every placement and are
+delivered with the netlist.
+
+Open items
+----------
+
+* Routing, the clock tree and every hand-off view except the SDC are not built yet.
+* The first top placement fails setup by up to 174 ps at ideal clocks in the hit tree, the
+  traversal scheduler and the broadcast to the tiles. These need RTL changes, which are in
+  progress.
+* The top has 60,366 cells of its own after synthesis against the 25,500 that the project
+  allows (1.5 times the requirements' estimate), and the macro 494,110 cells against 433,000.
+* The first node step of every ray (the base triangle's footprint test) is specified but not
+  yet in the RTL, and five of the eleven testbench runs fail on the RTL for that reason.
+* Insertion delay, skew, static IR drop and the correlation of the Liberty models are not
+  checked yet. Every timing figure of these notes rests on ideal clocks and on the SRAMs'
+  typical-only models, so it is an estimate.
+* The margin of 128 cycles between the L1's latency and TIMEOUT rests on an estimate of the
+  macro's own return path and is not yet covered by a testbench run.
+* The flow constraints take the mean clock arrival from a procedure of the sign-off tools.
+  The hand-off SDC will carry the resolved values.
