@@ -19,10 +19,12 @@ ci:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# sources, lock and testbench
+# sources, lock and testbench; mutants for each level whose bench passes
+CI_FUNCTION_mti_tile := lock,design,bench,mutants
+CI_FUNCTION_mti_top := lock,design,bench
 define ci_function
 ci-function-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --only lock,design,bench --out $$(CI_DIR)/$(1)_function
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --only $$(CI_FUNCTION_$(1)) --out $$(CI_DIR)/$(1)_function
 	@touch $$(CI_DIR)/function-$(1).passed
 endef
 $(foreach level,mti_tile mti_top,$(eval $(call ci_function,$(level))))
