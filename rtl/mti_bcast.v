@@ -9,7 +9,8 @@ module mti_bcast (
   input  wire [4:0]   queue_slot,
   input  wire [1:0]   queue_depth,
   input  wire [5:0]   queue_stamp,
-  input  wire [137:0] queue_transform,
+  input  wire [65:0]  queue_transform,
+  input  wire [133:0] queue_const,
   output wire         queue_grant,
 
   input  wire         fill_valid,
@@ -17,19 +18,20 @@ module mti_bcast (
   input  wire [2:0]   fill_entry,
   input  wire [4:0]   fill_slot,
   input  wire [1:0]   fill_depth,
-  input  wire [137:0] fill_transform,
+  input  wire [65:0]  fill_transform,
+  input  wire [133:0] fill_const,
   input  wire [494:0] fill_line,
   output wire         fill_grant,
   output wire         fill_done,
 
-  output wire         cache_read,
+  output wire         cache_enable,
+  output wire         cache_write,
   output wire [7:0]   cache_read_index,
   output wire [17:0]  cache_read_tag,
-  input  wire         cache_tag_equal,
-  input  wire [494:0] cache_read_line,
-  output wire         cache_write,
   output wire [7:0]   cache_write_index,
   output wire [17:0]  cache_write_tag,
+  input  wire         cache_tag_equal,
+  input  wire [494:0] cache_read_line,
   output wire [494:0] cache_write_line,
 
   output wire         resolve_valid,
@@ -67,7 +69,8 @@ module mti_bcast (
   reg [1:0] phase;
   reg       fill_older;
 
-  // the source is chosen without the slot state, so the products below start early
+  // the source is chosen without the slot state, so the SRAM address and the job registers
+  // do not wait for the grant
   wire pick_fill = fill_valid & (~queue_valid | fill_older);
   wire slot_free = ~active | (phase == 2'd3);
   assign queue_grant = slot_free & queue_valid & ~pick_fill;
@@ -100,43 +103,26 @@ module mti_bcast (
   end
 
   // window cycle 0
-  assign cache_read = queue_grant;
+  assign cache_enable = window_start;
+  assign cache_write = pick_fill;
   assign cache_read_index = queue_key[7:0];
   assign cache_read_tag = queue_key[25:8];
-  assign cache_write = fill_grant;
   assign cache_write_index = fill_key[7:0];
   assign cache_write_tag = fill_key[25:8];
   assign cache_write_line = fill_line;
   assign fill_start_valid = fill_grant;
   assign fill_start_id = fill_entry;
 
-  wire [137:0] job_transform = pick_fill ? fill_transform : queue_transform;
-  wire signed [19:0] job_sx = job_transform[131:112];
-  wire signed [19:0] job_sy = job_transform[111:92];
-  wire signed [19:0] job_sz = job_transform[91:72];
-  wire [23:0] job_okz = job_transform[71:48];
-  wire signed [6:0] okz_chunk0 = {1'b0, job_okz[5:0]};
-  wire signed [6:0] okz_chunk1 = {1'b0, job_okz[11:6]};
-  wire signed [6:0] okz_chunk2 = {1'b0, job_okz[17:12]};
-  wire signed [6:0] okz_chunk3 = {job_okz[23], job_okz[23:18]};
+  wire [65:0] job_transform = pick_fill ? fill_transform : queue_transform;
 
-  reg               a_valid;
-  reg               a_fill;
-  reg  [25:0]       a_key;
-  reg  [2:0]        a_entry;
-  reg  [4:0]        a_slot;
-  reg  [1:0]        a_depth;
-  reg  [5:0]        a_stamp;
-  reg  [1:0]        a_kz;
-  reg  [3:0]        a_shift;
-  reg  [19:0]       a_sx;
-  reg  [19:0]       a_sy;
-  reg  [19:0]       a_sz;
-  reg  [23:0]       a_okx;
-  reg  [23:0]       a_oky;
-  reg signed [26:0] a_prod_x [0:3];
-  reg signed [26:0] a_prod_y [0:3];
-  reg signed [26:0] a_prod_z [0:3];
+  reg         a_valid;
+  reg         a_fill;
+  reg  [25:0] a_key;
+  reg  [2:0]  a_entry;
+  reg  [4:0]  a_slot;
+  reg  [1:0]  a_depth;
+  reg  [5:0]  a_stamp;
+  reg  [65:0] a_transform;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -157,32 +143,13 @@ module mti_bcast (
     .gated_clock (job_clock)
   );
 
-  // partial products of S * o[kz]
   always @(posedge job_clock) begin
     a_key <= pick_fill ? fill_key : queue_key;
     a_entry <= queue_entry;
     a_slot <= pick_fill ? fill_slot : queue_slot;
     a_depth <= pick_fill ? fill_depth : queue_depth;
     a_stamp <= queue_stamp;
-    a_kz <= job_transform[137:136];
-    a_shift <= job_transform[135:132];
-    a_sx <= job_sx;
-    a_sy <= job_sy;
-    a_sz <= job_sz;
-    a_okx <= job_transform[47:24];
-    a_oky <= job_transform[23:0];
-    a_prod_x[0] <= job_sx * okz_chunk0;
-    a_prod_x[1] <= job_sx * okz_chunk1;
-    a_prod_x[2] <= job_sx * okz_chunk2;
-    a_prod_x[3] <= job_sx * okz_chunk3;
-    a_prod_y[0] <= job_sy * okz_chunk0;
-    a_prod_y[1] <= job_sy * okz_chunk1;
-    a_prod_y[2] <= job_sy * okz_chunk2;
-    a_prod_y[3] <= job_sy * okz_chunk3;
-    a_prod_z[0] <= job_sz * okz_chunk0;
-    a_prod_z[1] <= job_sz * okz_chunk1;
-    a_prod_z[2] <= job_sz * okz_chunk2;
-    a_prod_z[3] <= job_sz * okz_chunk3;
+    a_transform <= job_transform;
   end
 
   // window cycle 1
@@ -195,21 +162,7 @@ module mti_bcast (
   assign ev_leaf_hit = a_valid & ~a_fill & cache_tag_equal;
   assign ev_leaf_fill = a_valid & a_fill;
 
-  function signed [47:0] extend;
-    input signed [26:0] product;
-    begin
-      extend = {{21{product[26]}}, product};
-    end
-  endfunction
-
-  wire signed [47:0] sum_x = (extend(a_prod_x[3]) <<< 18) + (extend(a_prod_x[2]) <<< 12) + (extend(a_prod_x[1]) <<< 6) + extend(a_prod_x[0]);
-  wire signed [47:0] sum_y = (extend(a_prod_y[3]) <<< 18) + (extend(a_prod_y[2]) <<< 12) + (extend(a_prod_y[1]) <<< 6) + extend(a_prod_y[0]);
-  wire signed [47:0] sum_z = (extend(a_prod_z[3]) <<< 18) + (extend(a_prod_z[2]) <<< 12) + (extend(a_prod_z[1]) <<< 6) + extend(a_prod_z[0]);
-  wire signed [47:0] okx_term = $signed({{6{a_okx[23]}}, a_okx, 18'd0});
-  wire signed [47:0] oky_term = $signed({{6{a_oky[23]}}, a_oky, 18'd0});
-  wire signed [47:0] kx_value = sum_x - okx_term;
-  wire signed [47:0] ky_value = sum_y - oky_term;
-  wire signed [47:0] kz_value = -sum_z;
+  wire [133:0] job_const = a_fill ? fill_const : queue_const;
 
   function [14:0] corner_of;
     input [5:0] number;
@@ -251,14 +204,8 @@ module mti_bcast (
   reg [13:0]  held_corner;
   reg [9:0]   held_edge_b;
   reg [9:0]   held_edge_c;
-  reg [1:0]   held_kz;
-  reg [3:0]   held_shift;
-  reg [19:0]  held_sx;
-  reg [19:0]  held_sy;
-  reg [19:0]  held_sz;
-  reg [44:0]  held_kx;
-  reg [44:0]  held_ky;
-  reg [43:0]  held_kz_const;
+  reg [65:0]  held_transform;
+  reg [133:0] held_const;
 
   wire held_clock;
   wire repeat_clock;
@@ -282,14 +229,8 @@ module mti_bcast (
     held_corner <= corner[13:0];
     held_edge_b <= {5'd0, edge_signed};
     held_edge_c <= {edge_signed, 5'd0};
-    held_kz <= a_kz;
-    held_shift <= a_shift;
-    held_sx <= a_sx;
-    held_sy <= a_sy;
-    held_sz <= a_sz;
-    held_kx <= kx_value[44:0];
-    held_ky <= ky_value[44:0];
-    held_kz_const <= kz_value[43:0];
+    held_transform <= a_transform;
+    held_const <= job_const;
   end
 
   // repeater stage at the tile inputs
@@ -298,14 +239,8 @@ module mti_bcast (
     leaf_corner <= held_corner;
     leaf_edge_b <= held_edge_b;
     leaf_edge_c <= held_edge_c;
-    ray_kz <= held_kz;
-    ray_shift <= held_shift;
-    ray_sx <= held_sx;
-    ray_sy <= held_sy;
-    ray_sz <= held_sz;
-    ray_kx_const <= held_kx;
-    ray_ky_const <= held_ky;
-    ray_kz_const <= held_kz_const;
+    {ray_kz, ray_shift, ray_sx, ray_sy, ray_sz} <= held_transform;
+    {ray_kx_const, ray_ky_const, ray_kz_const} <= held_const;
   end
 
   always @(posedge clk) begin

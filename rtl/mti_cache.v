@@ -7,16 +7,15 @@ module mti_cache (
   input  wire [7:0]   lookup_index,
   output wire         lookup_valid,
 
-  input  wire         read_enable,
+  input  wire         enable,
+  input  wire         write_enable,
   input  wire [7:0]   read_index,
   input  wire [17:0]  read_tag,
-  output wire         tag_equal,
-  output wire [494:0] read_line,
-
-  input  wire         write_enable,
   input  wire [7:0]   write_index,
   input  wire [17:0]  write_tag,
-  input  wire [494:0] write_line
+  input  wire [494:0] write_line,
+  output wire         tag_equal,
+  output wire [494:0] read_line
 );
 
   reg  [255:0] line_valid;
@@ -25,13 +24,14 @@ module mti_cache (
   always @(posedge clk) begin
     if (!rst_n || cfg_clear)
       line_valid <= 256'd0;
-    else if (write_enable)
+    else if (enable && write_enable)
       line_valid[write_index] <= 1'b1;
   end
 
   assign lookup_valid = line_valid[lookup_index];
 
   // line of nine words with the tag above the displacements
+  // write_enable is settled before enable, so the address does not wait for the grant
   wire [575:0] line_in = {63'd0, write_tag, write_line};
   wire [575:0] line_out;
   wire [7:0]   address = write_enable ? write_index : read_index;
@@ -42,7 +42,7 @@ module mti_cache (
       mti_sram_256x64 u_word (
         .clk          (clk),
         .test_mode    (test_mode),
-        .chip_enable  (read_enable | write_enable),
+        .chip_enable  (enable),
         .write_enable (write_enable),
         .address      (address),
         .write_data   (line_in[64*w+63:64*w]),
@@ -53,7 +53,7 @@ module mti_cache (
 
   // tag compare in the cycle after the read
   always @(posedge clk) begin
-    if (read_enable)
+    if (enable && !write_enable)
       expected_tag <= read_tag;
   end
 

@@ -16,15 +16,17 @@ module mti_decoder (
   output reg          fill_read_valid,
   output wire [4:0]   fill_read_slot,
   input  wire         fill_transform_valid,
-  input  wire [137:0] transform,
+  input  wire [65:0]  transform,
   input  wire [1:0]   transform_depth,
+  input  wire [133:0] transform_const,
 
   output wire         fill_valid,
   output wire [25:0]  fill_key,
   output wire [2:0]   fill_entry,
   output wire [4:0]   fill_slot,
   output reg  [1:0]   fill_depth,
-  output reg  [137:0] fill_transform,
+  output reg  [65:0]  fill_transform,
+  output reg  [133:0] fill_const,
   output wire [494:0] fill_line,
   input  wire         fill_grant,
   input  wire         fill_done
@@ -104,111 +106,114 @@ module mti_decoder (
   function [10:0] decode;
     input [10:0] first;
     input [10:0] second;
-    input [9:0]  correction;
+    input [10:0] correction;
     input [2:0]  shift;
     reg   [11:0] total;
-    reg   [10:0] offset;
     begin
       total = {1'b0, first} + {1'b0, second};
-      offset = {correction[9], correction} << shift;
-      decode = total[11:1] + offset;
+      decode = total[11:1] + (correction << shift);
     end
   endfunction
 
-  reg          s0_valid;
-  reg  [487:0] s0_block;
-  reg          s1_valid;
-  reg  [65:0]  s1_disp;
-  reg  [389:0] s1_corrections;
-  reg  [5:0]   s1_shifts;
-  reg  [25:0]  s1_key;
-  reg  [2:0]   s1_entry;
-  reg  [4:0]   s1_slot;
-  reg          s2_valid;
-  reg  [164:0] s2_disp;
-  reg  [299:0] s2_corrections;
-  reg  [2:0]   s2_shift;
-  reg  [25:0]  s2_key;
-  reg  [2:0]   s2_entry;
-  reg  [4:0]   s2_slot;
-  reg          s3_valid;
-  reg          s3_loaded;
-  reg          s3_granted;
-  reg  [494:0] s3_disp;
-  reg  [25:0]  s3_key;
-  reg  [2:0]   s3_entry;
-  reg  [4:0]   s3_slot;
+  // one register set holds the block from the return to the end of its fill: each vertex slot
+  // takes its correction at the load and its displacement when its level is decoded
+  reg          busy;
+  reg  [1:0]   step;
+  reg          matched;
+  reg          loaded;
+  reg          granted;
+  reg          const_load;
+  wire [494:0] disp;
+  reg  [8:0]   shifts;
+  reg  [25:0]  key;
+  reg  [2:0]   entry;
+  reg  [4:0]   slot;
 
-  // only the fill register waits, for its broadcast window
-  wire s3_leaving = s3_valid & fill_done;
-  wire s2_move = s2_valid & (~s3_valid | s3_leaving);
-  wire s1_move = s1_valid & (~s2_valid | s2_move);
-  wire s0_move = s0_valid & (~s1_valid | s1_move);
-  wire accept = fetch_ret_valid & fetch_ret_ready;
+  wire accept = fetch_ret_valid & ~busy;
+  wire leaving = busy & fill_done;
+  wire matching = busy & (step == 2'd0);
 
-  assign fetch_ret_ready = ~s0_valid;
-  assign match_valid = s0_move;
-  assign match_key = s0_block[25:0];
+  assign fetch_ret_ready = ~busy;
+  assign match_valid = matching;
+  assign match_key = key;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      s0_valid <= 1'b0;
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s3_loaded <= 1'b0;
-      s3_granted <= 1'b0;
+      busy <= 1'b0;
+      step <= 2'd0;
+      matched <= 1'b0;
+      loaded <= 1'b0;
+      granted <= 1'b0;
       fill_read_valid <= 1'b0;
+      const_load <= 1'b0;
     end else begin
-      s0_valid <= accept | (s0_valid & ~s0_move);
-      s1_valid <= (s0_move & match_found) | (s1_valid & ~s1_move);
-      s2_valid <= s1_move | (s2_valid & ~s2_move);
-      s3_valid <= s2_move | (s3_valid & ~s3_leaving);
-      fill_read_valid <= s2_move;
-      if (s2_move || s3_leaving)
-        s3_loaded <= 1'b0;
+      if (accept)
+        busy <= 1'b1;
+      else if ((matching && !match_found) || leaving)
+        busy <= 1'b0;
+      if (accept)
+        step <= 2'd0;
+      else if (step != 2'd3)
+        step <= step + 2'd1;
+      if (accept)
+        matched <= 1'b0;
+      else if (matching)
+        matched <= match_found;
+      if (accept)
+        loaded <= 1'b0;
       else if (fill_transform_valid)
-        s3_loaded <= 1'b1;
-      if (s2_move || s3_leaving)
-        s3_granted <= 1'b0;
+        loaded <= 1'b1;
+      if (accept)
+        granted <= 1'b0;
       else if (fill_grant)
-        s3_granted <= 1'b1;
+        granted <= 1'b1;
+      fill_read_valid <= matching & match_found;
+      const_load <= fill_transform_valid;
     end
   end
 
-  // gated stage registers
-  wire s0_clock;
-  wire s1_clock;
-  wire s2_clock;
-  wire s3_clock;
+  // gated register groups: corners and key at the load, each level at the load and at its step
+  wire load_clock;
+  wire level1_clock;
+  wire level2_clock;
+  wire level3_clock;
+  wire match_clock;
   wire transform_clock;
+  wire const_clock;
 
-  mti_clock_gate u_s0_gate (
+  mti_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (accept | ~rst_n),
     .test_enable (test_mode),
-    .gated_clock (s0_clock)
+    .gated_clock (load_clock)
   );
 
-  mti_clock_gate u_s1_gate (
+  mti_clock_gate u_level1_gate (
     .clk         (clk),
-    .enable      (s0_move | ~rst_n),
+    .enable      (accept | (busy & (step == 2'd0)) | ~rst_n),
     .test_enable (test_mode),
-    .gated_clock (s1_clock)
+    .gated_clock (level1_clock)
   );
 
-  mti_clock_gate u_s2_gate (
+  mti_clock_gate u_level2_gate (
     .clk         (clk),
-    .enable      (s1_move | ~rst_n),
+    .enable      (accept | (busy & (step == 2'd1)) | ~rst_n),
     .test_enable (test_mode),
-    .gated_clock (s2_clock)
+    .gated_clock (level2_clock)
   );
 
-  mti_clock_gate u_s3_gate (
+  mti_clock_gate u_level3_gate (
     .clk         (clk),
-    .enable      (s2_move | ~rst_n),
+    .enable      (accept | (busy & (step == 2'd2)) | ~rst_n),
     .test_enable (test_mode),
-    .gated_clock (s3_clock)
+    .gated_clock (level3_clock)
+  );
+
+  mti_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (matching | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clock (match_clock)
   );
 
   mti_clock_gate u_transform_gate (
@@ -218,99 +223,57 @@ module mti_decoder (
     .gated_clock (transform_clock)
   );
 
-  always @(posedge s0_clock) begin
-    s0_block <= fetch_ret_data[487:0];
+  mti_clock_gate u_const_gate (
+    .clk         (clk),
+    .enable      (const_load | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clock (const_clock)
+  );
+
+  always @(posedge load_clock) begin
+    key <= fetch_ret_data[25:0];
+    shifts <= fetch_ret_data[67:59];
   end
 
-  // level 1 from the corners
-  wire [65:0] level1;
-  wire [10:0] corner_d [0:2];
-  assign corner_d[0] = s0_block[36:26];
-  assign corner_d[1] = s0_block[47:37];
-  assign corner_d[2] = s0_block[58:48];
-
+  // vertex slots
   genvar a;
   genvar b;
   generate
-    for (b = 0; b <= 2; b = b + 1) begin : g_l1_row
-      for (a = 0; a <= 2 - b; a = a + 1) begin : g_l1
-        if (level_of(4 * a, 4 * b) == 0) begin : g_corner
-          assign level1[11 * vertex_of(a, b, 2) +: 11] = corner_d[(a == 0 && b == 0) ? 0 : ((b == 0) ? 1 : 2)];
+    for (b = 0; b <= 8; b = b + 1) begin : g_row
+      for (a = 0; a <= 8 - b; a = a + 1) begin : g_vertex
+        localparam integer LEVEL = level_of(a, b);
+        localparam integer K = vertex_of(a, b, 8);
+        localparam integer HALF = 8 >> LEVEL;
+        localparam integer RANK = rank_of(a, b);
+        localparam integer FIELD = (LEVEL == 1) ? 68 : ((LEVEL == 2) ? 98 : 188);
+        reg [10:0] held;
+        assign disp[11 * K +: 11] = held;
+        if (LEVEL == 0) begin : g_corner
+          always @(posedge load_clock)
+            held <= fetch_ret_data[26 + 11 * ((a == 0 && b == 0) ? 0 : ((b == 0) ? 1 : 2)) +: 11];
         end else begin : g_decode
-          localparam integer P1A = parent_a(4 * a, 4 * b, 4, 0) / 4;
-          localparam integer P1B = parent_b(4 * a, 4 * b, 4, 0) / 4;
-          localparam integer P2A = parent_a(4 * a, 4 * b, 4, 1) / 4;
-          localparam integer P2B = parent_b(4 * a, 4 * b, 4, 1) / 4;
-          localparam integer RANK = rank_of(4 * a, 4 * b);
-          wire [10:0] first = corner_d[(P1A == 0 && P1B == 0) ? 0 : ((P1B == 0) ? 1 : 2)];
-          wire [10:0] second = corner_d[(P2A == 0 && P2B == 0) ? 0 : ((P2B == 0) ? 1 : 2)];
-          assign level1[11 * vertex_of(a, b, 2) +: 11] = decode(first, second, s0_block[68 + 10 * RANK +: 10], s0_block[61:59]);
+          localparam integer P1 = vertex_of(parent_a(a, b, HALF, 0), parent_b(a, b, HALF, 0), 8);
+          localparam integer P2 = vertex_of(parent_a(a, b, HALF, 1), parent_b(a, b, HALF, 1), 8);
+          wire [9:0]  correction = fetch_ret_data[FIELD + 10 * RANK +: 10];
+          wire [10:0] value = busy ? decode(disp[11 * P1 +: 11], disp[11 * P2 +: 11], disp[11 * K +: 11], shifts[3 * LEVEL - 3 +: 3]) : {correction[9], correction};
+          if (LEVEL == 1) begin : g_level1
+            always @(posedge level1_clock)
+              held <= value;
+          end else if (LEVEL == 2) begin : g_level2
+            always @(posedge level2_clock)
+              held <= value;
+          end else begin : g_level3
+            always @(posedge level3_clock)
+              held <= value;
+          end
         end
       end
     end
   endgenerate
 
-  always @(posedge s1_clock) begin
-    s1_disp <= level1;
-    s1_corrections <= s0_block[487:98];
-    s1_shifts <= s0_block[67:62];
-    s1_key <= s0_block[25:0];
-    s1_entry <= match_id;
-    s1_slot <= match_slot;
-  end
-
-  // level 2
-  wire [164:0] level2;
-  generate
-    for (b = 0; b <= 4; b = b + 1) begin : g_l2_row
-      for (a = 0; a <= 4 - b; a = a + 1) begin : g_l2
-        if (level_of(2 * a, 2 * b) < 2) begin : g_copy
-          assign level2[11 * vertex_of(a, b, 4) +: 11] = s1_disp[11 * vertex_of(a / 2, b / 2, 2) +: 11];
-        end else begin : g_decode
-          localparam integer P1A = parent_a(2 * a, 2 * b, 2, 0) / 4;
-          localparam integer P1B = parent_b(2 * a, 2 * b, 2, 0) / 4;
-          localparam integer P2A = parent_a(2 * a, 2 * b, 2, 1) / 4;
-          localparam integer P2B = parent_b(2 * a, 2 * b, 2, 1) / 4;
-          localparam integer RANK = rank_of(2 * a, 2 * b);
-          assign level2[11 * vertex_of(a, b, 4) +: 11] = decode(s1_disp[11 * vertex_of(P1A, P1B, 2) +: 11], s1_disp[11 * vertex_of(P2A, P2B, 2) +: 11], s1_corrections[10 * RANK +: 10], s1_shifts[2:0]);
-        end
-      end
-    end
-  endgenerate
-
-  always @(posedge s2_clock) begin
-    s2_disp <= level2;
-    s2_corrections <= s1_corrections[389:90];
-    s2_shift <= s1_shifts[5:3];
-    s2_key <= s1_key;
-    s2_entry <= s1_entry;
-    s2_slot <= s1_slot;
-  end
-
-  // level 3
-  wire [494:0] level3;
-  generate
-    for (b = 0; b <= 8; b = b + 1) begin : g_l3_row
-      for (a = 0; a <= 8 - b; a = a + 1) begin : g_l3
-        if (level_of(a, b) < 3) begin : g_copy
-          assign level3[11 * vertex_of(a, b, 8) +: 11] = s2_disp[11 * vertex_of(a / 2, b / 2, 4) +: 11];
-        end else begin : g_decode
-          localparam integer P1A = parent_a(a, b, 1, 0) / 2;
-          localparam integer P1B = parent_b(a, b, 1, 0) / 2;
-          localparam integer P2A = parent_a(a, b, 1, 1) / 2;
-          localparam integer P2B = parent_b(a, b, 1, 1) / 2;
-          localparam integer RANK = rank_of(a, b);
-          assign level3[11 * vertex_of(a, b, 8) +: 11] = decode(s2_disp[11 * vertex_of(P1A, P1B, 4) +: 11], s2_disp[11 * vertex_of(P2A, P2B, 4) +: 11], s2_corrections[10 * RANK +: 10], s2_shift);
-        end
-      end
-    end
-  endgenerate
-
-  always @(posedge s3_clock) begin
-    s3_disp <= level3;
-    s3_key <= s2_key;
-    s3_entry <= s2_entry;
-    s3_slot <= s2_slot;
+  always @(posedge match_clock) begin
+    entry <= match_id;
+    slot <= match_slot;
   end
 
   always @(posedge transform_clock) begin
@@ -318,12 +281,17 @@ module mti_decoder (
     fill_depth <= transform_depth;
   end
 
-  // the fill reads its ray's record once, then waits for the broadcast slot
-  assign fill_read_slot = s3_slot;
-  assign fill_valid = s3_valid & s3_loaded & ~s3_granted;
-  assign fill_key = s3_key;
-  assign fill_entry = s3_entry;
-  assign fill_slot = s3_slot;
-  assign fill_line = s3_disp;
+  // the ray constants follow the transform by one cycle, before window cycle 1 reads them
+  always @(posedge const_clock) begin
+    fill_const <= transform_const;
+  end
+
+  // levels are decoded in steps 0 to 2, ahead of the transform, which returns in step 3
+  assign fill_read_slot = slot;
+  assign fill_valid = busy & matched & loaded & ~granted;
+  assign fill_key = key;
+  assign fill_entry = entry;
+  assign fill_slot = slot;
+  assign fill_line = disp;
 
 endmodule

@@ -1,6 +1,7 @@
 module mti_fetch (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire [47:0]  cfg_base,
   input  wire [15:0]  cfg_timeout,
@@ -47,8 +48,8 @@ module mti_fetch (
   localparam [2:0] FILLING     = 3'd5;
 
   reg [2:0]  state     [0:7];
-  reg [25:0] entry_key [0:7];
-  reg [4:0]  entry_slot[0:7];
+  wire [25:0] entry_key [0:7];
+  wire [4:0]  entry_slot[0:7];
   reg [15:0] wait_count[0:7];
   reg [7:0]  ahead     [0:7];
   reg [2:0]  request_id;
@@ -141,44 +142,55 @@ module mti_fetch (
   wire [7:0] join_resolve_bit = join_resolve ? (8'd1 << resolve_id) : 8'd0;
   wire [7:0] join_alloc_bit = join_alloc ? (8'd1 << alloc_id) : 8'd0;
 
+  // entry states for both values of fetch_req_ready, which arrives late in the cycle
+  function [2:0] next_state;
+    input [2:0] current;
+    input [2:0] id;
+    input       load;
+    input       accept;
+    begin
+      if (alloc_valid && alloc_id == id)
+        next_state = alloc_miss ? WAITING : RESERVED;
+      else if (resolve_valid && resolve_id == id)
+        next_state = resolve_miss ? WAITING : FREE;
+      else if (fill_start_valid && fill_start_id == id)
+        next_state = FREE;
+      else if (expiring[id])
+        next_state = FREE;
+      else if (take_return && found_id == id)
+        next_state = FILLING;
+      else if (load && waiting_id == id)
+        next_state = ISSUED;
+      else if (accept && request_id == id)
+        next_state = OUTSTANDING;
+      else
+        next_state = current;
+    end
+  endfunction
+
+  wire any_waiting = |is_waiting;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       for (i = 0; i < 8; i = i + 1)
         state[i] <= FREE;
       fetch_req_valid <= 1'b0;
     end else begin
-      if (load_request)
-        fetch_req_valid <= 1'b1;
-      else if (accepted)
-        fetch_req_valid <= 1'b0;
+      fetch_req_valid <= fetch_req_ready ? any_waiting : (fetch_req_valid | any_waiting);
       for (i = 0; i < 8; i = i + 1) begin
-        if (alloc_valid && alloc_id == i[2:0])
-          state[i] <= alloc_miss ? WAITING : RESERVED;
-        else if (resolve_valid && resolve_id == i[2:0])
-          state[i] <= resolve_miss ? WAITING : FREE;
-        else if (fill_start_valid && fill_start_id == i[2:0])
-          state[i] <= FREE;
-        else if (expiring[i])
-          state[i] <= FREE;
-        else if (take_return && found_id == i[2:0])
-          state[i] <= FILLING;
-        else if (load_request && waiting_id == i[2:0])
-          state[i] <= ISSUED;
-        else if (accepted && request_id == i[2:0])
-          state[i] <= OUTSTANDING;
+        if (fetch_req_ready)
+          state[i] <= next_state(state[i], i[2:0], any_waiting, fetch_req_valid);
+        else
+          state[i] <= next_state(state[i], i[2:0], ~fetch_req_valid & any_waiting, 1'b0);
       end
     end
   end
 
   always @(posedge clk) begin
     for (i = 0; i < 8; i = i + 1) begin
-      if (alloc_valid && alloc_id == i[2:0]) begin
-        entry_key[i] <= alloc_key;
-        entry_slot[i] <= alloc_slot;
-      end
-      if (accepted && request_id == i[2:0])
+      if (!is_outstanding[i])
         wait_count[i] <= 16'd0;
-      else if (is_outstanding[i] && wait_count[i] != 16'hffff)
+      else if (wait_count[i] != 16'hffff)
         wait_count[i] <= wait_count[i] + 16'd1;
       for (j = 0; j < 8; j = j + 1) begin
         if (join_resolve_bit[i])
@@ -190,6 +202,30 @@ module mti_fetch (
       end
     end
   end
+
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_entry
+      wire entry_clock;
+      reg [25:0] key_held;
+      reg [4:0]  slot_held;
+
+      mti_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (alloc_valid & (alloc_id == g)),
+        .test_enable (test_mode),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        key_held <= alloc_key;
+        slot_held <= alloc_slot;
+      end
+
+      assign entry_key[g] = key_held;
+      assign entry_slot[g] = slot_held;
+    end
+  endgenerate
 
   // request register
   always @(posedge clk) begin

@@ -1,6 +1,7 @@
 module mti_hit_tree (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         window_valid,
   input  wire [4:0]   window_slot,
@@ -82,40 +83,70 @@ module mti_hit_tree (
     else
       in_valid <= capture;
     in_quarter <= capture_quarter;
-    if (capture) begin
-      for (k = 0; k < 16; k = k + 1) begin
-        in_hit[k] <= tile_hit[k];
-        in_t[k] <= tile_t[24 * k +: 24];
-        in_b1[k] <= tile_b1[14 * k +: 14];
-        in_b2[k] <= tile_b2[14 * k +: 14];
-      end
+  end
+
+  wire capture_clock;
+
+  mti_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clock (capture_clock)
+  );
+
+  always @(posedge capture_clock) begin
+    for (k = 0; k < 16; k = k + 1) begin
+      in_hit[k] <= tile_hit[k];
+      in_t[k] <= tile_t[24 * k +: 24];
+      in_b1[k] <= tile_b1[14 * k +: 14];
+      in_b2[k] <= tile_b2[14 * k +: 14];
     end
   end
 
-  // on equal t the lower tile wins
-  function [56:0] pick;
-    input [56:0] lower;
-    input [56:0] upper;
+  // best of four in one level: every pair is compared at once and the winner is selected
+  // one-hot, because two chained 2-way picks do not fit a cycle; on equal t the lower tile wins
+  function [56:0] best_of_four;
+    input [227:0] group;
+    reg   [24:0]  rank [0:3];
+    reg   [3:0]   win;
+    reg           b01;
+    reg           b02;
+    reg           b03;
+    reg           b12;
+    reg           b13;
+    reg           b23;
+    integer i;
     begin
-      if (lower[56] && (!upper[56] || lower[55:32] <= upper[55:32]))
-        pick = lower;
-      else
-        pick = upper;
+      for (i = 0; i < 4; i = i + 1)
+        rank[i] = {~group[57 * i + 56], group[57 * i + 32 +: 24]};
+      b01 = rank[0] <= rank[1];
+      b02 = rank[0] <= rank[2];
+      b03 = rank[0] <= rank[3];
+      b12 = rank[1] <= rank[2];
+      b13 = rank[1] <= rank[3];
+      b23 = rank[2] <= rank[3];
+      win[0] = b01 & b02 & b03;
+      win[1] = ~b01 & b12 & b13;
+      win[2] = ~b02 & ~b12 & b23;
+      win[3] = ~b03 & ~b13 & ~b23;
+      best_of_four = 57'd0;
+      for (i = 0; i < 4; i = i + 1)
+        best_of_four = best_of_four | ({57{win[i]}} & group[57 * i +: 57]);
     end
   endfunction
 
-  wire [56:0] leaf_candidate [0:15];
+  wire [911:0] leaf_candidate;
   genvar g;
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_candidate
-      assign leaf_candidate[g] = {in_hit[g], in_t[g], g[3:0], in_b1[g], in_b2[g]};
+      assign leaf_candidate[57 * g +: 57] = {in_hit[g], in_t[g], g[3:0], in_b1[g], in_b2[g]};
     end
   endgenerate
 
   // 16 to 4
   reg         l1_valid;
   reg [1:0]   l1_quarter;
-  reg [56:0]  l1_best [0:3];
+  reg [227:0] l1_best;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -124,7 +155,7 @@ module mti_hit_tree (
       l1_valid <= in_valid;
     l1_quarter <= in_quarter;
     for (k = 0; k < 4; k = k + 1)
-      l1_best[k] <= pick(pick(leaf_candidate[4 * k], leaf_candidate[4 * k + 1]), pick(leaf_candidate[4 * k + 2], leaf_candidate[4 * k + 3]));
+      l1_best[57 * k +: 57] <= best_of_four(leaf_candidate[228 * k +: 228]);
   end
 
   // 4 to 1
@@ -138,7 +169,7 @@ module mti_hit_tree (
     else
       l2_valid <= l1_valid;
     l2_quarter <= l1_quarter;
-    l2_best <= pick(pick(l1_best[0], l1_best[1]), pick(l1_best[2], l1_best[3]));
+    l2_best <= best_of_four(l1_best);
   end
 
   // quarter merge on (t, m) with m = 4 * tile + quarter

@@ -1,6 +1,7 @@
 module mti_ray_in (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         ray_valid,
   output wire         ray_ready,
@@ -36,20 +37,26 @@ module mti_ray_in (
 
   assign ray_ready = slot_available & cfg_valid & ~cfg_hold;
 
-  // free list
-  wire [31:0] taken = accept ? (32'd1 << next_slot) : 32'd0;
+  // free list, with the next slot found for both outcomes of the handshake, because ray_valid
+  // arrives late in the cycle
   wire [31:0] returned = release_valid ? (32'd1 << release_slot) : 32'd0;
-  wire [31:0] free_next = (free_slots & ~taken) | returned;
+  wire [31:0] free_kept = free_slots | returned;
+  wire [31:0] free_taken = (free_slots & ~(32'd1 << next_slot)) | returned;
 
-  reg [4:0] lowest_free;
-  integer k;
-  always @(*) begin
-    lowest_free = 5'd0;
-    for (k = 31; k >= 0; k = k - 1) begin
-      if (free_next[k])
-        lowest_free = k[4:0];
+  function [4:0] lowest;
+    input [31:0] slots;
+    integer k;
+    begin
+      lowest = 5'd0;
+      for (k = 31; k >= 0; k = k - 1) begin
+        if (slots[k])
+          lowest = k[4:0];
+      end
     end
-  end
+  endfunction
+
+  wire [4:0] lowest_kept = lowest(free_kept);
+  wire [4:0] lowest_taken = lowest(free_taken);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -58,19 +65,26 @@ module mti_ray_in (
       next_slot <= 5'd0;
       held_valid <= 1'b0;
     end else begin
-      free_slots <= free_next;
-      slot_available <= |free_next;
-      next_slot <= lowest_free;
+      free_slots <= accept ? free_taken : free_kept;
+      slot_available <= accept ? (|free_taken) : (|free_kept);
+      next_slot <= accept ? lowest_taken : lowest_kept;
       held_valid <= accept;
     end
   end
 
   // input register
-  always @(posedge clk) begin
-    if (accept) begin
-      held_slot <= next_slot;
-      held_ray <= ray_data;
-    end
+  wire held_clock;
+
+  mti_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clock (held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    held_slot <= next_slot;
+    held_ray <= ray_data;
   end
 
   // the record holds every field of the ray word except tmax

@@ -1,6 +1,7 @@
 module mti_result (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        push,
   input  wire [95:0] push_record,
@@ -13,7 +14,7 @@ module mti_result (
   output wire        ev_result
 );
 
-  reg [95:0] records [0:3];
+  wire [95:0] records [0:3];
   reg [1:0]  read_pointer;
   reg [1:0]  write_pointer;
 
@@ -36,10 +37,25 @@ module mti_result (
     end
   end
 
-  always @(posedge clk) begin
-    if (push)
-      records[write_pointer] <= push_record;
-  end
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_entry
+      wire entry_clock;
+      reg [95:0] record_held;
+
+      mti_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push & (write_pointer == g)),
+        .test_enable (test_mode),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock)
+        record_held <= push_record;
+
+      assign records[g] = record_held;
+    end
+  endgenerate
 
   assign res_data = records[read_pointer];
   assign ev_result = pop;

@@ -115,6 +115,7 @@ module mti_top #(
   mti_ray_in u_ray_in (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .ray_valid     (ray_valid),
     .ray_ready     (ray_ready_core),
     .ray_data      (ray_data),
@@ -152,8 +153,9 @@ module mti_top #(
   wire         fill_read_valid;
   wire [4:0]   fill_read_slot;
   wire         fill_transform_valid;
-  wire [137:0] record_transform;
+  wire [65:0]  record_transform;
   wire [1:0]   record_depth;
+  wire [133:0] record_const;
   wire [7:0]   lookup_index;
   wire         lookup_valid;
   wire         alloc_ready;
@@ -191,6 +193,7 @@ module mti_top #(
   mti_trav u_trav (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .start_valid          (start_valid),
     .start_slot           (start_slot),
     .start_tmax           (start_tmax),
@@ -203,6 +206,7 @@ module mti_top #(
     .fill_transform_valid (fill_transform_valid),
     .transform            (record_transform),
     .transform_depth      (record_depth),
+    .transform_const      (record_const),
     .lookup_index         (lookup_index),
     .lookup_valid         (lookup_valid),
     .alloc_ready          (alloc_ready),
@@ -250,7 +254,8 @@ module mti_top #(
   wire [4:0]   queue_slot;
   wire [1:0]   queue_depth;
   wire [5:0]   queue_stamp;
-  wire [137:0] queue_transform;
+  wire [65:0]  queue_transform;
+  wire [133:0] queue_const;
 
   mti_leaf_queue u_leaf_queue (
     .clk            (core_clk),
@@ -263,6 +268,7 @@ module mti_top #(
     .push_depth     (push_depth),
     .push_stamp     (push_stamp),
     .push_transform (record_transform),
+    .push_const     (record_const),
     .grant          (queue_grant),
     .free           (queue_free),
     .valid          (queue_valid),
@@ -271,7 +277,8 @@ module mti_top #(
     .slot           (queue_slot),
     .depth          (queue_depth),
     .stamp          (queue_stamp),
-    .transform      (queue_transform)
+    .transform      (queue_transform),
+    .constants      (queue_const)
   );
 
   // misses and fills
@@ -291,6 +298,7 @@ module mti_top #(
   mti_fetch u_fetch (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .cfg_base         (cfg_base),
     .cfg_timeout      (cfg_timeout),
     .alloc_ready      (alloc_ready),
@@ -326,7 +334,8 @@ module mti_top #(
   wire [2:0]   fill_entry;
   wire [4:0]   fill_slot;
   wire [1:0]   fill_depth;
-  wire [137:0] fill_transform;
+  wire [65:0]  fill_transform;
+  wire [133:0] fill_const;
   wire [494:0] fill_line;
   wire         fill_grant;
   wire         fill_done;
@@ -348,26 +357,28 @@ module mti_top #(
     .fill_transform_valid (fill_transform_valid),
     .transform            (record_transform),
     .transform_depth      (record_depth),
+    .transform_const      (record_const),
     .fill_valid           (fill_valid),
     .fill_key             (fill_key),
     .fill_entry           (fill_entry),
     .fill_slot            (fill_slot),
     .fill_depth           (fill_depth),
     .fill_transform       (fill_transform),
+    .fill_const           (fill_const),
     .fill_line            (fill_line),
     .fill_grant           (fill_grant),
     .fill_done            (fill_done)
   );
 
   // cache
-  wire         cache_read;
+  wire         cache_enable;
+  wire         cache_write;
   wire [7:0]   cache_read_index;
   wire [17:0]  cache_read_tag;
-  wire         cache_tag_equal;
-  wire [494:0] cache_read_line;
-  wire         cache_write;
   wire [7:0]   cache_write_index;
   wire [17:0]  cache_write_tag;
+  wire         cache_tag_equal;
+  wire [494:0] cache_read_line;
   wire [494:0] cache_write_line;
 
   mti_cache u_cache (
@@ -377,15 +388,15 @@ module mti_top #(
     .cfg_clear    (cfg_clear),
     .lookup_index (lookup_index),
     .lookup_valid (lookup_valid),
-    .read_enable  (cache_read),
+    .enable       (cache_enable),
+    .write_enable (cache_write),
     .read_index   (cache_read_index),
     .read_tag     (cache_read_tag),
-    .tag_equal    (cache_tag_equal),
-    .read_line    (cache_read_line),
-    .write_enable (cache_write),
     .write_index  (cache_write_index),
     .write_tag    (cache_write_tag),
-    .write_line   (cache_write_line)
+    .write_line   (cache_write_line),
+    .tag_equal    (cache_tag_equal),
+    .read_line    (cache_read_line)
   );
 
   // broadcast to the tiles
@@ -419,6 +430,7 @@ module mti_top #(
     .queue_depth       (queue_depth),
     .queue_stamp       (queue_stamp),
     .queue_transform   (queue_transform),
+    .queue_const       (queue_const),
     .queue_grant       (queue_grant),
     .fill_valid        (fill_valid),
     .fill_key          (fill_key),
@@ -426,17 +438,18 @@ module mti_top #(
     .fill_slot         (fill_slot),
     .fill_depth        (fill_depth),
     .fill_transform    (fill_transform),
+    .fill_const        (fill_const),
     .fill_line         (fill_line),
     .fill_grant        (fill_grant),
     .fill_done         (fill_done),
-    .cache_read        (cache_read),
+    .cache_enable      (cache_enable),
+    .cache_write       (cache_write),
     .cache_read_index  (cache_read_index),
     .cache_read_tag    (cache_read_tag),
-    .cache_tag_equal   (cache_tag_equal),
-    .cache_read_line   (cache_read_line),
-    .cache_write       (cache_write),
     .cache_write_index (cache_write_index),
     .cache_write_tag   (cache_write_tag),
+    .cache_tag_equal   (cache_tag_equal),
+    .cache_read_line   (cache_read_line),
     .cache_write_line  (cache_write_line),
     .resolve_valid     (resolve_valid),
     .resolve_id        (resolve_id),
@@ -516,6 +529,7 @@ module mti_top #(
   mti_hit_tree u_hit_tree (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .window_valid  (window_valid),
     .window_slot   (window_slot),
     .window_leaf   (window_leaf),
@@ -543,6 +557,7 @@ module mti_top #(
   mti_result u_result (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .push        (result_push),
     .push_record (result_record),
     .count       (result_count),

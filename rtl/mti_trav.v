@@ -1,6 +1,7 @@
 module mti_trav (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire         start_valid,
   input  wire [4:0]   start_slot,
@@ -14,8 +15,9 @@ module mti_trav (
   input  wire         fill_read_valid,
   input  wire [4:0]   fill_read_slot,
   output wire         fill_transform_valid,
-  output wire [137:0] transform,
+  output wire [65:0]  transform,
   output wire [1:0]   transform_depth,
+  output wire [133:0] transform_const,
 
   output wire [7:0]   lookup_index,
   input  wire         lookup_valid,
@@ -67,20 +69,22 @@ module mti_trav (
   localparam [1:0] STEP_LEAF = 2'd1;
   localparam [1:0] STEP_DONE = 2'd2;
 
-  // per-ray state, with stack entry 0 on top and each level held as l + 1
+  // per-ray state, with stack entry 0 on top and each level held as l + 2
   reg  [31:0] active;
   reg  [31:0] busy;
   reg  [1:0]  depth       [0:31];
   reg  [2:0]  stack_size  [0:31];
-  reg  [1:0]  entry_level [0:31][0:3];
+  reg  [2:0]  top_level   [0:31];
+  reg  [31:0] top_leaf;
+  reg  [1:0]  entry_level [0:31][1:3];
   reg  [3:0]  entry_path  [0:31][0:3];
   reg  [3:0]  entry_mask  [0:31][0:3];
-  reg  [23:0] tmax        [0:31];
+  wire [23:0] tmax        [0:31];
   reg         best_valid  [0:31];
-  reg  [5:0]  best_leaf   [0:31];
-  reg  [5:0]  best_micro  [0:31];
-  reg  [13:0] best_b1     [0:31];
-  reg  [13:0] best_b2     [0:31];
+  wire [5:0]  best_leaf   [0:31];
+  wire [5:0]  best_micro  [0:31];
+  wire [13:0] best_b1     [0:31];
+  wire [13:0] best_b2     [0:31];
   reg  [31:0] lost_leaf;
   reg  [31:0] fetched_leaf;
   reg  [4:0]  leaf_count  [0:31];
@@ -97,8 +101,8 @@ module mti_trav (
   reg [31:0] ready_done;
   always @(*) begin
     for (r = 0; r < 32; r = r + 1) begin
-      ready_leaf[r] = active[r] & ~busy[r] & (stack_size[r] != 3'd0) & (entry_level[r][0] == depth[r]);
-      ready_node[r] = active[r] & ~busy[r] & (stack_size[r] != 3'd0) & (entry_level[r][0] != depth[r]);
+      ready_leaf[r] = active[r] & ~busy[r] & (stack_size[r] != 3'd0) & top_leaf[r];
+      ready_node[r] = active[r] & ~busy[r] & (stack_size[r] != 3'd0) & ~top_leaf[r];
       ready_done[r] = active[r] & ~busy[r] & (stack_size[r] == 3'd0) & (leaf_count[r] == 5'd0);
     end
   end
@@ -130,24 +134,36 @@ module mti_trav (
   wire       result_open = results_pending < 3'd4;
   wire       prefer_leaf = leaf_path_open & (|ready_leaf);
   wire       prefer_node = ~prefer_leaf & (|ready_node);
-  wire [31:0] candidates = fill_read_valid ? 32'd0 : (prefer_leaf ? ready_leaf : (prefer_node ? ready_node : (result_open ? ready_done : 32'd0)));
-  wire [31:0] after_last = candidates & after_grant;
+  wire       prefer_done = ~prefer_leaf & ~prefer_node & result_open & (|ready_done);
 
-  reg [4:0] pick_after;
-  reg [4:0] pick_any;
-  always @(*) begin
-    pick_after = 5'd0;
-    pick_any = 5'd0;
-    for (r = 31; r >= 0; r = r - 1) begin
-      if (after_last[r])
-        pick_after = r[4:0];
-      if (candidates[r])
-        pick_any = r[4:0];
+  // round-robin pick in every class at once, so the class choice only steers the last mux
+  function [4:0] round_robin;
+    input [31:0] ready;
+    input [31:0] after;
+    reg   [31:0] later;
+    reg   [4:0]  first_later;
+    reg   [4:0]  first_any;
+    integer k;
+    begin
+      later = ready & after;
+      first_later = 5'd0;
+      first_any = 5'd0;
+      for (k = 31; k >= 0; k = k - 1) begin
+        if (later[k])
+          first_later = k[4:0];
+        if (ready[k])
+          first_any = k[4:0];
+      end
+      round_robin = (|later) ? first_later : first_any;
     end
-  end
+  endfunction
 
-  wire       step_valid = |candidates;
-  wire [4:0] step_ray = (|after_last) ? pick_after : pick_any;
+  wire [4:0] leaf_pick = round_robin(ready_leaf, after_grant);
+  wire [4:0] node_pick = round_robin(ready_node, after_grant);
+  wire [4:0] done_pick = round_robin(ready_done, after_grant);
+
+  wire       step_valid = ~fill_read_valid & (prefer_leaf | prefer_node | prefer_done);
+  wire [4:0] step_ray = prefer_leaf ? leaf_pick : (prefer_node ? node_pick : done_pick);
   wire [1:0] step_type = prefer_leaf ? STEP_LEAF : (prefer_node ? STEP_NODE : STEP_DONE);
 
   assign record_read = step_valid | fill_read_valid;
@@ -186,11 +202,15 @@ module mti_trav (
   wire [23:0] o_kx = (kz_axis == 2'd0) ? rec_ov : ((kz_axis == 2'd1) ? rec_ow : rec_ou);
   wire [23:0] o_ky = (kz_axis == 2'd0) ? rec_ow : ((kz_axis == 2'd1) ? rec_ou : rec_ov);
 
-  wire [1:0] top_level = entry_level[s1_ray][0];
+  // the level -2 entry at accept makes the first step test the base triangle as child 0 of a
+  // virtual parent of twice its size
+  wire [2:0] step_level = top_level[s1_ray];
   wire [3:0] top_path = entry_path[s1_ray][0];
   wire [3:0] top_mask = entry_mask[s1_ray][0];
   wire [1:0] child = top_mask[0] ? 2'd0 : (top_mask[1] ? 2'd1 : (top_mask[2] ? 2'd2 : 2'd3));
-  wire [5:0] node_number = (top_level == 2'd0) ? 6'd0 : {top_path, child};
+  wire       root_step = (step_level == 3'd0);
+  wire [1:0] node_level = step_level[1:0] - 2'd1;
+  wire [5:0] node_number = (step_level[2:1] == 2'd0) ? 6'd0 : {top_path, child};
 
   // corner A of a triangle from its child digits, in grid units, and the orientation flip
   function [14:0] corner_of;
@@ -222,13 +242,15 @@ module mti_trav (
     end
   endfunction
 
-  wire [14:0] node_corner = corner_of(node_number, top_level);
+  wire [14:0] node_corner = corner_of(node_number, node_level);
   wire [3:0]  corner_i = node_corner[6:3];
   wire [3:0]  corner_j = node_corner[13:10];
   wire        node_flip = node_corner[14];
-  wire [3:0]  half_step = 4'd4 >> top_level;
+  wire [3:0]  half_step = root_step ? 4'd8 : (4'd4 >> node_level);
 
   // the six grid points of the node in units of 8: A, B, C, mAB, mBC, mCA
+  // B and C of the virtual parent (16 units) wrap to A, which only spoils children 1 and 2,
+  // and the root step keeps child 0 alone
   wire [3:0] step_signed = node_flip ? (4'd0 - half_step) : half_step;
   wire [3:0] point_i [0:5];
   wire [3:0] point_j [0:5];
@@ -250,7 +272,8 @@ module mti_trav (
   reg  [25:0]  s2_key;
   reg  [1:0]   s2_child;
   reg  [3:0]   s2_number;
-  reg  [1:0]   s2_level;
+  reg  [2:0]   s2_level;
+  reg          s2_root;
   reg  [3:0]   s2_kx_coord [0:5];
   reg  [3:0]   s2_ky_coord [0:5];
   reg  [3:0]   s2_kz_coord [0:5];
@@ -274,7 +297,8 @@ module mti_trav (
     s2_key <= {rec_base, node_number};
     s2_child <= child;
     s2_number <= node_number[3:0];
-    s2_level <= top_level;
+    s2_level <= step_level;
+    s2_root <= root_step;
     s2_tmax <= tmax[s1_ray];
     s2_tag <= rec_tag;
     s2_kz_three <= (rec_kz == 2'd3);
@@ -286,7 +310,7 @@ module mti_trav (
   end
 
   assign fill_transform_valid = s2_fill;
-  assign transform = s2_transform;
+  assign transform = s2_transform[137:72];
   assign transform_depth = s2_depth;
 
   wire [1:0]  t_kz = s2_transform[137:136];
@@ -325,7 +349,7 @@ module mti_trav (
                           done_hit ? best_micro[s2_ray] : 6'd0,
                           done_hit ? best_leaf[s2_ray] : 6'd0,
                           s2_key[25:6],
-                          done_hit ? tmax[s2_ray] : 24'd0,
+                          done_hit ? s2_tmax : 24'd0,
                           done_hit,
                           s2_tag};
   assign release_valid = done_step;
@@ -350,13 +374,23 @@ module mti_trav (
   wire signed [32:0] gw_y_wide = {{11{gw_y[21]}}, gw_y};
   wire signed [32:0] gw_z_wide = {{11{gw_z[21]}}, gw_z};
 
+  // displacement span 2047 << s of one axis, shifted here to keep stage 3 to the sums
+  function signed [47:0] span_of;
+    input signed [32:0] weight;
+    input [3:0] shift;
+    reg   signed [47:0] wide;
+    begin
+      wide = {{15{weight[32]}}, weight};
+      span_of = ((wide <<< 11) - wide) <<< shift;
+    end
+  endfunction
+
   reg signed [26:0] s3_prod_x [0:3];
   reg signed [26:0] s3_prod_y [0:3];
   reg signed [26:0] s3_prod_z [0:3];
-  reg signed [32:0] s3_span_x;
-  reg signed [32:0] s3_span_y;
-  reg signed [32:0] s3_span_z;
-  reg        [3:0]  s3_shift;
+  reg signed [47:0] s3_span_x;
+  reg signed [47:0] s3_span_y;
+  reg signed [47:0] s3_span_z;
   reg signed [19:0] s3_sx;
   reg signed [19:0] s3_sy;
   reg signed [19:0] s3_sz;
@@ -368,7 +402,8 @@ module mti_trav (
   reg        [3:0]  s3_kz_coord [0:5];
   reg        [1:0]  s3_child;
   reg        [3:0]  s3_number;
-  reg        [1:0]  s3_level;
+  reg        [2:0]  s3_level;
+  reg               s3_root;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -388,10 +423,9 @@ module mti_trav (
     s3_prod_z[1] <= t_sz * okz_chunk1;
     s3_prod_z[2] <= t_sz * okz_chunk2;
     s3_prod_z[3] <= t_sz * okz_chunk3;
-    s3_span_x <= (gw_x_wide <<< 11) - gw_x_wide;
-    s3_span_y <= (gw_y_wide <<< 11) - gw_y_wide;
-    s3_span_z <= (gw_z_wide <<< 11) - gw_z_wide;
-    s3_shift <= t_shift;
+    s3_span_x <= span_of(gw_x_wide, t_shift);
+    s3_span_y <= span_of(gw_y_wide, t_shift);
+    s3_span_z <= span_of(gw_z_wide, t_shift);
     s3_sx <= t_sx;
     s3_sy <= t_sy;
     s3_sz <= t_sz;
@@ -401,6 +435,7 @@ module mti_trav (
     s3_child <= s2_child;
     s3_number <= s2_number;
     s3_level <= s2_level;
+    s3_root <= s2_root;
     for (p = 0; p < 6; p = p + 1) begin
       s3_kx_coord[p] <= s2_kx_coord[p];
       s3_ky_coord[p] <= s2_ky_coord[p];
@@ -421,23 +456,27 @@ module mti_trav (
   wire signed [47:0] sum_z = (extend(s3_prod_z[3]) <<< 18) + (extend(s3_prod_z[2]) <<< 12) + (extend(s3_prod_z[1]) <<< 6) + extend(s3_prod_z[0]);
   wire signed [47:0] okx_term = $signed({{6{s3_okx[23]}}, s3_okx, 18'd0});
   wire signed [47:0] oky_term = $signed({{6{s3_oky[23]}}, s3_oky, 18'd0});
-  wire signed [47:0] span_x = $signed({{15{s3_span_x[32]}}, s3_span_x}) <<< s3_shift;
-  wire signed [47:0] span_y = $signed({{15{s3_span_y[32]}}, s3_span_y}) <<< s3_shift;
-  wire signed [47:0] span_z = $signed({{15{s3_span_z[32]}}, s3_span_z}) <<< s3_shift;
-  wire signed [47:0] span_x_hi = s3_span_x[32] ? 48'sd0 : span_x;
-  wire signed [47:0] span_x_lo = s3_span_x[32] ? span_x : 48'sd0;
-  wire signed [47:0] span_y_hi = s3_span_y[32] ? 48'sd0 : span_y;
-  wire signed [47:0] span_y_lo = s3_span_y[32] ? span_y : 48'sd0;
-  wire signed [47:0] span_z_hi = s3_span_z[32] ? 48'sd0 : span_z;
-  wire signed [47:0] span_z_lo = s3_span_z[32] ? span_z : 48'sd0;
+  wire signed [47:0] span_x_hi = s3_span_x[47] ? 48'sd0 : s3_span_x;
+  wire signed [47:0] span_x_lo = s3_span_x[47] ? s3_span_x : 48'sd0;
+  wire signed [47:0] span_y_hi = s3_span_y[47] ? 48'sd0 : s3_span_y;
+  wire signed [47:0] span_y_lo = s3_span_y[47] ? s3_span_y : 48'sd0;
+  wire signed [47:0] span_z_hi = s3_span_z[47] ? 48'sd0 : s3_span_z;
+  wire signed [47:0] span_z_lo = s3_span_z[47] ? s3_span_z : 48'sd0;
   wire signed [47:0] z_limit = $signed({10'd0, s3_tmax, 14'd0}) + 48'sd33570816;
 
-  wire signed [47:0] x_hi_const = sum_x - okx_term + span_x_hi;
-  wire signed [47:0] x_lo_const = sum_x - okx_term + span_x_lo - 48'sd4194304;
-  wire signed [47:0] y_hi_const = sum_y - oky_term + span_y_hi;
-  wire signed [47:0] y_lo_const = sum_y - oky_term + span_y_lo - 48'sd4194304;
-  wire signed [47:0] z_hi_const = span_z_hi - sum_z + 48'sd33554432;
-  wire signed [47:0] z_lo_const = span_z_lo - sum_z - z_limit;
+  // the ray constants of a leaf step or fill read leave here for the leaf queue and the fill register
+  wire signed [47:0] kx_value = sum_x - okx_term;
+  wire signed [47:0] ky_value = sum_y - oky_term;
+  wire signed [47:0] kz_value = -sum_z;
+
+  assign transform_const = {kx_value[44:0], ky_value[44:0], kz_value[43:0]};
+
+  wire signed [47:0] x_hi_const = kx_value + span_x_hi;
+  wire signed [47:0] x_lo_const = kx_value + span_x_lo - 48'sd4194304;
+  wire signed [47:0] y_hi_const = ky_value + span_y_hi;
+  wire signed [47:0] y_lo_const = ky_value + span_y_lo - 48'sd4194304;
+  wire signed [47:0] z_hi_const = span_z_hi + kz_value + 48'sd33554432;
+  wire signed [47:0] z_lo_const = span_z_lo + kz_value - z_limit;
 
   // stage 3, grid terms of the six points in units of 2^13
   function signed [26:0] grid_term;
@@ -464,7 +503,8 @@ module mti_trav (
   reg               s4_far_limit;
   reg        [1:0]  s4_child;
   reg        [3:0]  s4_number;
-  reg        [1:0]  s4_level;
+  reg        [2:0]  s4_level;
+  reg               s4_root;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -482,6 +522,7 @@ module mti_trav (
     s4_child <= s3_child;
     s4_number <= s3_number;
     s4_level <= s3_level;
+    s4_root <= s3_root;
     for (p = 0; p < 6; p = p + 1) begin
       s4_grid_x[p] <= grid_term(s3_kx_coord[p], s3_kz_coord[p], s3_sx, 1'b1);
       s4_grid_y[p] <= grid_term(s3_ky_coord[p], s3_kz_coord[p], s3_sy, 1'b1);
@@ -528,7 +569,8 @@ module mti_trav (
   reg       s5_far_limit;
   reg [1:0] s5_child;
   reg [3:0] s5_number;
-  reg [1:0] s5_level;
+  reg [2:0] s5_level;
+  reg       s5_root;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -540,6 +582,7 @@ module mti_trav (
     s5_child <= s4_child;
     s5_number <= s4_number;
     s5_level <= s4_level;
+    s5_root <= s4_root;
     for (p = 0; p < 6; p = p + 1) begin
       s5_x_above[p] <= ~negative_sum(x_hi_offset, s4_grid_x[p]);
       s5_x_below[p] <= negative_sum(x_lo_offset, s4_grid_x[p]);
@@ -567,9 +610,9 @@ module mti_trav (
 
   wire [3:0] child_mask;
   assign child_mask[0] = child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b101001);
-  assign child_mask[1] = child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b011010);
-  assign child_mask[2] = child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b110100);
-  assign child_mask[3] = child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b111000);
+  assign child_mask[1] = ~s5_root & child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b011010);
+  assign child_mask[2] = ~s5_root & child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b110100);
+  assign child_mask[3] = ~s5_root & child_pass(s5_x_above, s5_x_below, s5_y_above, s5_y_below, s5_z_near, s5_z_far, s5_far_limit, 6'b111000);
 
   // stack updates
   wire       node_return = s5_valid;
@@ -612,30 +655,38 @@ module mti_trav (
       if (start_valid && start_slot == r[4:0]) begin
         depth[r] <= start_depth;
         stack_size[r] <= 3'd1;
-        entry_level[r][0] <= 2'd0;
+        top_level[r] <= 3'd0;
+        top_leaf[r] <= 1'b0;
         entry_path[r][0] <= 4'd0;
         entry_mask[r][0] <= 4'b0001;
       end else if (node_return && s5_ray == r[4:0]) begin
         if (node_pop && node_push) begin
-          entry_level[r][0] <= s5_level + 2'd1;
+          top_level[r] <= s5_level + 3'd1;
+          top_leaf[r] <= (s5_level == {1'b0, depth[r]});
           entry_path[r][0] <= s5_number;
           entry_mask[r][0] <= child_mask;
         end else if (node_pop) begin
           stack_size[r] <= stack_size[r] - 3'd1;
-          for (e = 0; e < 3; e = e + 1) begin
+          top_level[r] <= {1'b0, entry_level[r][1]};
+          top_leaf[r] <= (entry_level[r][1] == depth[r] + 2'd1);
+          for (e = 1; e < 3; e = e + 1)
             entry_level[r][e] <= entry_level[r][e + 1];
+          for (e = 0; e < 3; e = e + 1) begin
             entry_path[r][e] <= entry_path[r][e + 1];
             entry_mask[r][e] <= entry_mask[r][e + 1];
           end
         end else if (node_push) begin
           stack_size[r] <= stack_size[r] + 3'd1;
-          for (e = 1; e < 4; e = e + 1) begin
+          entry_level[r][1] <= top_level[r][1:0];
+          for (e = 2; e < 4; e = e + 1)
             entry_level[r][e] <= entry_level[r][e - 1];
+          for (e = 1; e < 4; e = e + 1) begin
             entry_path[r][e] <= entry_path[r][e - 1];
             entry_mask[r][e] <= entry_mask[r][e - 1];
           end
           entry_mask[r][1] <= node_top_mask;
-          entry_level[r][0] <= s5_level + 2'd1;
+          top_level[r] <= s5_level + 3'd1;
+          top_leaf[r] <= (s5_level == {1'b0, depth[r]});
           entry_path[r][0] <= s5_number;
           entry_mask[r][0] <= child_mask;
         end else begin
@@ -644,8 +695,11 @@ module mti_trav (
       end else if (leaf_pop && s2_ray == r[4:0]) begin
         if (leaf_entry_pop) begin
           stack_size[r] <= stack_size[r] - 3'd1;
-          for (e = 0; e < 3; e = e + 1) begin
+          top_level[r] <= {1'b0, entry_level[r][1]};
+          top_leaf[r] <= (entry_level[r][1] == depth[r] + 2'd1);
+          for (e = 1; e < 3; e = e + 1)
             entry_level[r][e] <= entry_level[r][e + 1];
+          for (e = 0; e < 3; e = e + 1) begin
             entry_path[r][e] <= entry_path[r][e + 1];
             entry_mask[r][e] <= entry_mask[r][e + 1];
           end
@@ -671,19 +725,40 @@ module mti_trav (
 
   always @(posedge clk) begin
     for (r = 0; r < 32; r = r + 1) begin
-      if (start_valid && start_slot == r[4:0]) begin
-        tmax[r] <= start_tmax;
+      if (start_valid && start_slot == r[4:0])
         best_valid[r] <= 1'b0;
-      end else if (update_valid && update_wins && update_slot == r[4:0]) begin
-        tmax[r] <= update_t;
+      else if (update_valid && update_wins && update_slot == r[4:0])
         best_valid[r] <= 1'b1;
-        best_leaf[r] <= update_leaf;
-        best_micro[r] <= update_micro;
-        best_b1[r] <= update_b1;
-        best_b2[r] <= update_b2;
-      end
     end
   end
+
+  // tmax and best hit behind one clock gate per ray; the best hit takes any value at the start,
+  // which is never read while best_valid is clear
+  genvar g;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_ray
+      wire starting = start_valid & (start_slot == g);
+      wire winning = update_valid & update_wins & (update_slot == g);
+      wire ray_clock;
+      reg [23:0] ray_tmax;
+      reg [39:0] ray_best;
+
+      mti_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (starting | winning),
+        .test_enable (test_mode),
+        .gated_clock (ray_clock)
+      );
+
+      always @(posedge ray_clock) begin
+        ray_tmax <= starting ? start_tmax : update_t;
+        ray_best <= {update_leaf, update_micro, update_b1, update_b2};
+      end
+
+      assign tmax[g] = ray_tmax;
+      assign {best_leaf[g], best_micro[g], best_b1[g], best_b2[g]} = ray_best;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     for (r = 0; r < 32; r = r + 1) begin
