@@ -192,6 +192,21 @@ def tile_lattice(tile):
     return sorted({M.LATTICE[k] for q in range(4) for k in M.MICRO_VERTICES[4 * tile + q]})
 
 
+def edge_functions(pa, pb, pc):
+    """U, V and W of the micro-triangle test; their sum is det."""
+    (xa, ya, _), (xb, yb, _), (xc, yc, _) = pa, pb, pc
+    return xc * yb - yc * xb, xa * yc - ya * xc, xb * ya - yb * xa
+
+
+def micro_frame_points(grids, disp, shift, m):
+    return [(grids[k][0] * M.GRID, grids[k][1] * M.GRID, disp[k] << shift)
+            for k in M.MICRO_VERTICES[m]]
+
+
+def fits_origin(origin):
+    return all(-(1 << 23) <= c < (1 << 23) for c in origin)
+
+
 def vertical_ray(tag, depth, shift, u2, v2, w, base=0):
     """Straight down (kz 2, no shear) from frame point (u2/2, v2/2, w)."""
     if u2 % 2 or v2 % 2:
@@ -322,6 +337,146 @@ def make_tile_vectors(rng):
                   rng.randrange(0, 1 << 23))
         ray = M.Ray(0, 0, depth, rng.choice((2, 3)), M.T_MAX, origin, sx, sy, -(1 << 18), 0)
         add(tile, n, depth, disp, ray, "saturated x or y")
+
+    # large det: displacement spikes under a strong shear
+    # four hits for every leading bit of |det| from 24 to 30. |det| of 16-bit corners is at
+    # most 65535^2, below 2^32, and bit 31 needs a projected triangle of at least a quarter
+    # of the saturated square, which these rays seldom give.
+    found = {bit: 0 for bit in range(24, 31)}
+    attempts = 0
+    while min(found.values()) < 4:
+        attempts += 1
+        if attempts > 100000:
+            raise RuntimeError(f"large det search stopped at {found}")
+        depth = rng.randrange(4)
+        n = rng.randrange(4 ** depth)
+        tile = rng.randrange(16)
+        m = 4 * tile + rng.randrange(4)
+        shift = rng.choice((12, 13, 14, 15))
+        disp = [rng.choice((0, 2047, rng.randrange(64), rng.randrange(2048))) for _ in range(45)]
+        grids = M.leaf_grid_points(n, depth)
+        corners = micro_frame_points(grids, disp, shift, m)
+        weights = random_weights(rng)
+        target = [sum(w * c[axis] for w, c in zip(weights, corners)) for axis in range(3)]
+        sx = rng.randrange(-(1 << 19), 1 << 19)
+        sy = rng.randrange(-(1 << 19), 1 << 19)
+        reach = rng.choice((-1, 1)) * rng.randrange(1 << 10, 1 << 20)
+        origin = (round(target[0] + sx * reach / (1 << 18)), round(target[1] + sy * reach / (1 << 18)),
+                  round(target[2] + reach))
+        if not fits_origin(origin):
+            continue
+        ray = M.Ray(0, 0, depth, 2, M.T_MAX, origin, sx, sy, -(1 << 18) if reach > 0 else 1 << 18, shift)
+        projection = M.Projection(ray)
+        points = [projection.vertex(grids[k], disp[k]) for k in M.MICRO_VERTICES[m]]
+        bit = abs(sum(edge_functions(*points))).bit_length() - 1
+        if found.get(bit, 4) < 4 and M.micro_test(*points).hit:
+            found[bit] += 1
+            add(tile, n, depth, disp, ray, "large det")
+
+    # horizontal zero edge: each edge, each sign of e.x
+    # the shear lays the edge flat and the origin puts it on y = 0 between its ends. only
+    # e.x < 0 owns the edge, so the other sign is a miss.
+    edge_ends = {"u": (1, 2), "v": (2, 0), "w": (0, 1)}
+    found = {(name, owned): 0 for name in edge_ends for owned in (True, False)}
+    attempts = 0
+    while min(found.values()) < 3:
+        attempts += 1
+        if attempts > 100000:
+            raise RuntimeError(f"horizontal edge search stopped at {found}")
+        depth = rng.randrange(4)
+        n = rng.randrange(4 ** depth)
+        tile = rng.randrange(16)
+        m = 4 * tile + rng.randrange(4)
+        shift = rng.randrange(3, 9)
+        disp = [rng.randrange(2048) for _ in range(45)]
+        grids = M.leaf_grid_points(n, depth)
+        corners = micro_frame_points(grids, disp, shift, m)
+        name = rng.choice(sorted(edge_ends))
+        first, second = edge_ends[name]
+        start = corners[first]
+        du, dv, dw = (corners[second][axis] - start[axis] for axis in range(3))
+        if dw:
+            sy = round((dv << 18) / dw)
+        elif dv:
+            continue
+        else:
+            sy = rng.randrange(-(1 << 18), 1 << 18)
+        if not -(1 << 19) <= sy < (1 << 19) or abs((dv << 18) - sy * dw) >= 1 << 21:
+            continue
+        sx = rng.randrange(-(1 << 19), 1 << 19)
+        spread = (du << 18) - sx * dw
+        offset = round(spread * rng.uniform(0.2, 0.8)) >> 18
+        origin = (start[0] + 2 * sx + offset, start[1] + 2 * sy - 8, start[2] + (1 << 19))
+        if not fits_origin(origin):
+            continue
+        ray = M.Ray(0, 0, depth, 2, M.T_MAX, origin, sx, sy, -(1 << 18), shift)
+        projection = M.Projection(ray)
+        points = [projection.vertex(grids[k], disp[k]) for k in M.MICRO_VERTICES[m]]
+        values = edge_functions(*points)
+        det = sum(values)
+        index = "uvw".index(name)
+        others = [value for position, value in enumerate(values) if position != index]
+        ex = points[second][0] - points[first][0]
+        ey = points[second][1] - points[first][1]
+        if det == 0 or values[index] != 0 or ey != 0 or ex == 0:
+            continue
+        if any(value == 0 or (value > 0) != (det > 0) for value in others):
+            continue
+        owned = ex < 0
+        if found[(name, owned)] >= 3 or M.micro_test(*points).hit != owned:
+            continue
+        found[(name, owned)] += 1
+        add(tile, n, depth, disp, ray, "horizontal zero edge")
+
+    # det = -1 at a vertex: a micro-triangle seen almost edge-on
+    # the apex projects to the middle of cell (0, 0), the corner before it to (x, -1) and the
+    # one after it to (-1 - x, 1). both corner offsets less their targets must be parallel to
+    # the shear, which fixes x, and the displacement steps are then scaled to the shear.
+    found = 0
+    attempts = 0
+    while found < 4:
+        attempts += 1
+        if attempts > 20000:
+            raise RuntimeError(f"unit det search stopped at {found}")
+        depth = rng.randrange(4)
+        n = rng.randrange(4 ** depth)
+        tile = rng.randrange(16)
+        m = 4 * tile + rng.randrange(4)
+        shift = rng.randrange(8)
+        grids = M.leaf_grid_points(n, depth)
+        vertices = M.MICRO_VERTICES[m]
+        apex = rng.randrange(3)
+        following, preceding = vertices[(apex + 1) % 3], vertices[(apex + 2) % 3]
+        apex = vertices[apex]
+        cells = {k: tuple((grids[k][axis] - grids[apex][axis]) * M.GRID / 16 for axis in (0, 1))
+                 for k in (following, preceding)}
+        slope = cells[following][1] + cells[preceding][1]
+        if abs(slope) < 1:
+            continue
+        x = round((cells[preceding][0] * (cells[following][1] - 1)
+                   - (cells[preceding][1] + 1) * (cells[following][0] + 1)) / slope)
+        targets = {preceding: (x, -1), following: (-1 - x, 1)}
+        leans = {k: (cells[k][0] - targets[k][0], cells[k][1] - targets[k][1]) for k in targets}
+        step = rng.choice((-1, 1)) * rng.randrange(200, 2048)
+        sx, sy = (round(lean * (1 << 22) / (step << shift)) for lean in leans[preceding])
+        if not (-(1 << 19) <= sx < (1 << 19) and -(1 << 19) <= sy < (1 << 19)):
+            continue
+        axis = 0 if abs(leans[preceding][0]) > abs(leans[preceding][1]) else 1
+        disp = [rng.randrange(2048) for _ in range(45)]
+        level = rng.randrange(2048)
+        disp[apex] = level
+        disp[preceding] = level + step
+        disp[following] = level + round(leans[following][axis] / leans[preceding][axis] * step)
+        if not all(0 <= disp[k] < 2048 for k in vertices):
+            continue
+        origin = (grids[apex][0] * M.GRID + sx - 8, grids[apex][1] * M.GRID + sy - 8,
+                  (level << shift) + (1 << 18))
+        ray = M.Ray(0, 0, depth, 2, M.T_MAX, origin, sx, sy, -(1 << 18), shift)
+        projection = M.Projection(ray)
+        points = [projection.vertex(grids[k], disp[k]) for k in vertices]
+        if sum(edge_functions(*points)) == -1 and M.micro_test(*points).hit:
+            found += 1
+            add(tile, n, depth, disp, ray, "unit det at a vertex")
 
     return words, hit_count, quarter_hits, kinds
 
