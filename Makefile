@@ -82,7 +82,7 @@ $(BUILD)/$(1)/4_scan.hash: $(BUILD)/$(1)/3_pins.odb $(FLOW_DIR)/scan_insert.tcl 
 $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.hash
 	$$(call layout,$(1),$(FLOW_DIR)/scan_insert.tcl,4_scan)
 
-$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/checks.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/broadcast.tcl $(FLOW_DIR)/checks.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl $(SDC_$(1)) FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
@@ -122,9 +122,14 @@ $(BLOCK_VIEW_DIR)/mti_tile.lef: $(BLOCK_VIEW_DIR)/mti_tile_ss.lib
 abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(BLOCK_VIEW_DIR)/mti_tile_$(corner).lib)
 .PHONY: abstract
 
-# pictures of the placed levels
+# pictures of the placed levels, drawn at 1.5 times their width so that single cells show, then reduced
+# to 32 colours to stay small
+PICTURE_WIDTH_mti_tile := 480
+PICTURE_WIDTH_mti_top := 1600
 doc/%_place.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* IMAGE=$(BUILD)/$*/5_place_drawn.png WIDTH=$$(( 3 * $(PICTURE_WIDTH_$*) / 2 )) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl
+	convert $(BUILD)/$*/5_place_drawn.png -resize $(PICTURE_WIDTH_$*)x -colors 32 PNG8:$@
 
 pictures: $(foreach level,$(LEVELS),doc/$(level)_place.png)
 .PHONY: pictures

@@ -32,6 +32,7 @@ set place_density 0.70
 set scan_chains 2
 set scan_exclude {}
 set setup_margin 0
-set hold_margin 0
+# hold is repaired with ideal clocks here and again behind the clock tree, so the margin stays small
+set hold_margin 5
 set scan_column_width 4.0
 set macro_orientations {}

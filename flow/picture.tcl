@@ -14,7 +14,7 @@ if {$level eq "mti_top"} {
 read_def $build/5_place.def
 
 # cells and pins, without the supply straps and rails
-save_image -width 360 \
+save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \
   $::env(IMAGE)

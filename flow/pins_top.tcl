@@ -66,9 +66,37 @@ set fetch_width [expr {[llength $fetch] * 3 * 0.064}]
 set fetch_x0 [expr {($die_width - $fetch_width) / 2}]
 set_io_pin_constraint -pin_names $fetch -region top:$fetch_x0-[expr {$fetch_x0 + $fetch_width}]
 
-# clock, reset, AHB-Lite and test controls south, under the annex
+# scan enable and test mode south in the channel of row 3 nearest the middle of the tiles, so that their
+# trees reach the far tiles by the shortest way
+set row3_boxes {}
+set tiles_x0 $die_width
+set tiles_x1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mti_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set tiles_x0 [expr {min($tiles_x0, double([$box xMin]) / $dbu)}]
+  set tiles_x1 [expr {max($tiles_x1, double([$box xMax]) / $dbu)}]
+  if {[$box yMin] == round($row3_y * $dbu)} {
+    lappend row3_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+set row3_boxes [lsort -real -index 0 $row3_boxes]
+set middle [expr {($tiles_x0 + $tiles_x1) / 2}]
+set test_x ""
+for {set index 1} {$index < [llength $row3_boxes]} {incr index} {
+  set channel_x [expr {([lindex $row3_boxes $index-1 1] + [lindex $row3_boxes $index 0]) / 2}]
+  if {$test_x eq "" || abs($channel_x - $middle) < abs($test_x - $middle)} {
+    set test_x $channel_x
+  }
+}
+place_pin -pin_name scan_en -layer $pin_layer_top -location [list [expr {$test_x - 1.0}] 0] -force_to_die_boundary
+place_pin -pin_name test_mode -layer $pin_layer_top -location [list [expr {$test_x + 1.0}] 0] -force_to_die_boundary
+
+# clock, reset and AHB-Lite south, under the annex
 set south {}
-foreach pattern {core_rst_n fabric_clk fabric_rst_n ahb_* scan_en test_mode} {
+foreach pattern {core_rst_n fabric_clk fabric_rst_n ahb_*} {
   foreach port [get_ports $pattern] {
     lappend south [get_name $port]
   }

@@ -10,9 +10,15 @@ set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 
 if {$level eq "mti_top"} {
   set chain_pins [top_chain_targets $block]
+  source $::env(FLOW_DIR)/broadcast.tcl
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+if {$level eq "mti_top"} {
+  foreach name $repeater_flops {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
 
 # scan chains by location
 set flops [scan_flops $block]
@@ -40,6 +46,8 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_place"} {
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+puts [format "hold before repair: %.1f" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

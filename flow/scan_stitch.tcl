@@ -110,7 +110,35 @@ proc top_chain_targets {block} {
   return $targets
 }
 
-# chains 0 to 31 take the core flops nearest to their tile on the way in; chain 32 the fabric flops
+# cut the flops into parts of equal count (at most one apart) by halving the longer side of their box
+proc split_even {flops parts} {
+  if {$parts == 1 || [llength $flops] == 0} {
+    return [list $flops]
+  }
+  set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap inst $flops {list [lindex [$inst getLocation] $index] $inst}]
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set lower_parts [expr {$parts / 2}]
+  set count [expr {round(double([llength $ordered]) * $lower_parts / $parts)}]
+  concat [split_even [lrange $ordered 0 $count-1] $lower_parts] \
+    [split_even [lrange $ordered $count end] [expr {$parts - $lower_parts}]]
+}
+
+proc centre_of {flops} {
+  set x 0.0
+  set y 0.0
+  foreach inst $flops {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [expr {max(1, [llength $flops])}]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# chains 0 to 31 take equal parts of the core flops, each part led to the tile pin nearest it; chain 32 the fabric flops
 proc stitch_top_chains {block flops chain_pins} {
   set fabric [dict create]
   # the timer escapes brackets in names, the database does not
@@ -127,39 +155,64 @@ proc stitch_top_chains {block flops chain_pins} {
     }
   }
 
-  set targets {}
-  set members [dict create]
-  foreach item $chain_pins {
-    lassign $item chain pin
-    lappend targets [list $chain $pin {*}[pin_xy $pin]]
-    dict set members $chain {}
+  set parts [split_even $core_flops [llength $chain_pins]]
+  set centres [lmap part $parts {centre_of $part}]
+  set pins [lmap item $chain_pins {pin_xy [lindex $item 1]}]
+  set count [llength $parts]
+  set distance {}
+  foreach centre $centres {
+    lappend distance [lmap pin $pins {
+      expr {abs([lindex $centre 0] - [lindex $pin 0]) + abs([lindex $centre 1] - [lindex $pin 1])}
+    }]
   }
-  set room [expr {int(ceil(1.5 * [llength $core_flops] / 32.0))}]
-  set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $core_flops]
-  foreach inst $by_x {
-    lassign [$inst getLocation] x y
-    set ranked [lsort -real -index 1 [lmap target $targets {
-      list [lindex $target 0] [expr {hypot($x - [lindex $target 2], $y - [lindex $target 3])}]
-    }]]
-    foreach candidate $ranked {
-      set chain [lindex $candidate 0]
-      if {[llength [dict get $members $chain]] < $room} {
-        dict lappend members $chain $inst
-        break
+
+  # nearest pairs first, then swaps between two chains while the summed distance falls
+  set pairs {}
+  for {set part 0} {$part < $count} {incr part} {
+    for {set target 0} {$target < $count} {incr target} {
+      lappend pairs [list $part $target [lindex $distance $part $target]]
+    }
+  }
+  set part_of [lrepeat $count -1]
+  set taken [lrepeat $count 0]
+  foreach pair [lsort -real -index 2 $pairs] {
+    lassign $pair part target
+    if {[lindex $part_of $target] < 0 && ![lindex $taken $part]} {
+      lset part_of $target $part
+      lset taken $part 1
+    }
+  }
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set first 0} {$first < $count} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+        set a [lindex $part_of $first]
+        set b [lindex $part_of $second]
+        set now [expr {[lindex $distance $a $first] + [lindex $distance $b $second]}]
+        set swapped [expr {[lindex $distance $b $first] + [lindex $distance $a $second]}]
+        if {$swapped < $now - 1} {
+          lset part_of $first $b
+          lset part_of $second $a
+          set improved 1
+        }
       }
     }
   }
 
-  foreach target $targets {
-    lassign $target chain pin
-    set chain_flops [dict get $members $chain]
-    if {[llength $chain_flops] == 0} {
-      continue
+  foreach item $chain_pins part $part_of {
+    lassign $item chain pin
+    set chain_flops [lindex $parts $part]
+    set ordered [serpentine_order $chain_flops $::scan_column_width]
+    # the columns run west to east, so a part east of its tile pin is walked the other way
+    if {[lindex $pins $chain 0] < [lindex $centres $part 0]} {
+      set ordered [lreverse $ordered]
     }
-    set last [link_chain $block [port_net $block scan_in\[$chain\]] [serpentine_order $chain_flops $::scan_column_width]]
+    set last [link_chain $block [port_net $block scan_in\[$chain\]] $ordered]
     $pin disconnect
     $pin connect $last
-    puts "scan chain $chain: [llength $chain_flops] flops ahead of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    puts [format "scan chain %d: %d flops ahead of %s/%s, %.0f um from their centre" $chain [llength $chain_flops] \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [expr {[lindex $distance $part $chain] / [$block getDbUnitsPerMicron]}]]
   }
 
   set last [link_chain $block [port_net $block scan_in\[32\]] [serpentine_order $fabric_flops $::scan_column_width]]

@@ -14,3 +14,11 @@ booth_ci,mti_tile,global placement,-199.9,-10181.8,-10.5,0.10,,4161.0,28829,tile
 booth,mti_tile,placement,+8.8,0.0,-10.4,0.10,,4165.4,28907,tile_place.rst
 rows_in_order,mti_top,placement,-308.9,-32341.7,-6.2,,,13643.0,97058,top_place.rst
 tile_groups,mti_top,placement,-360.3,-20581.5,-5.4,0.10,,13330.5,94871,top_place.rst
+hold_repair,mti_tile,placement,+8.8,0.0,+16.0,0.10,,4182.6,29142,tile_hold.rst
+sdc_flow,mti_top,placement,-173.7,-9740.0,-6.1,0.10,,13428.5,96642,top_broadcast.rst
+repeater_region,mti_top,placement,-766.8,-72110.5,+5.0,0.10,,13828.2,99800,top_broadcast.rst
+repeaters_fixed,mti_top,placement,-33.4,-312.6,+5.0,0.10,,14031.8,101075,top_broadcast.rst
+scan_en_annex,mti_top,placement,-77.9,-4179.2,+5.8,0.10,,13904.6,99684,top_broadcast.rst
+tile_budget,mti_top,placement,-47.6,-2695.5,+5.2,0.10,,13729.0,97671,top_rework.rst
+rework_old_flow,mti_top,placement,-115.9,-3025.1,+3.0,0.10,,11670.8,82817,top_rework.rst
+rework,mti_top,placement,-12.2,-78.5,+5.9,0.10,,12069.0,85277,top_rework.rst
