@@ -19,9 +19,11 @@ set_load 6 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
-# leaf and ray inputs from the repeater registers
+# leaf and ray inputs from the repeater registers. one repeater set at the middle of the tile rows
+# reaches the farthest tile, 300 to 375 um away, in up to about 650 ps at SS, so the tile captures
+# these inputs within the rest of the cycle.
 set leaf_inputs [get_ports {tile_index* leaf_* ray_*}]
-set_input_delay {*}$core_edge -max 400 $leaf_inputs
+set_input_delay {*}$core_edge -max 650 $leaf_inputs
 set_input_delay {*}$core_edge -min 0 $leaf_inputs
 
 # quarter results to the hit tree registers

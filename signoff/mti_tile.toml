@@ -3,8 +3,8 @@ design = "designs/mti_tile.json"
 
 [files]
 synth = "build/mti_tile/synth.v"
-def = "build/mti_tile/6_final.def"
-gds = "build/mti_tile/6_final.gds"
+def = "build/mti_tile/9_final.def"
+gds = "build/mti_tile/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["tile_index*", "leaf_*", "ray_*"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["hit", "hit_*"]
