@@ -4,8 +4,8 @@ Sabarmati-MTI design review
 The architecture plan was reviewed against the requirements before design work began, by
 working concrete cases through it by hand. Rows DR-1 to DR-10 are the faults of that review,
 each with the fix now in the design specification. Rows DR-11 onwards are faults found in the
-specification while it was written, each with its failing case. A test named in the last
-column is a run of the top testbench unless the row says otherwise.
+specification while it was written or in the runs of the flow, each with its failing case. A
+test named in the last column is a run of the top testbench unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,10 @@ column is a run of the top testbench unless the row says otherwise.
        takes ceil(64/15) = 5 cycles, throughput falls to 12.8 tests per cycle and the leaf
        bound grows to 33 cycles.
      - ``NUM_TILES`` is 16, because every smaller count fails both throughput criteria. An
-       overrun is reported as a size figure, and the top is planned near 25,000 cells.
-     - first synthesis cell count in runs/, ``tests_per_cycle`` of ``workload``
+       overrun is reported as a size figure. The top, reworked after its first synthesis, now
+       passes the sign-off size bar but not the project's own (the size table at the head of
+       the design specification).
+     - synthesis cell counts of both levels, ``tests_per_cycle`` of ``workload``
    * - DR-2
      - high
      - With the slot alternating between fills and cached jobs, a cached leaf could wait
@@ -86,8 +88,8 @@ column is a run of the top testbench unless the row says otherwise.
        ``fabric_rst_n`` rose was lost behind a reset synchronizer. A gated register whose
        enable the reset cleared kept a stale valid bit.
      - The handshake outputs are gated with the synchronized core reset next to the pins.
-       ``fabric_rst_n`` is used without a synchronizer. Every clock-gate enable is forced on
-       by its domain's reset.
+       ``fabric_rst_n`` is used without a synchronizer. A clock gate that serves a register
+       with a reset has its enable forced on by that reset.
      - ``core_reset``, ``fabric_reset`` (transfers across the assertion and in the first cycle
        after the release), four-state reset simulation (not yet written, open)
    * - DR-9
@@ -220,16 +222,32 @@ column is a run of the top testbench unless the row says otherwise.
        that passes.
      - Every ray starts with a node step on a virtual parent with the grid corners (0, 0),
        (128, 0) and (0, 128), which tests the base triangle as its child 0 and keeps no other
-       child. Traversal grid coordinates reach 128, and every ray takes at least one node
-       step.
+       child, so every ray takes at least one node step. The corners of the parent's other
+       children may wrap in the traversal's grid encoding, because they are never kept.
      - the reference model's traversal (node-step counts of the cases), ``steps``, ``mixed``
    * - DR-25
      - low
      - The interface specification required only an L1 latency below TIMEOUT. A return is
-       matched when it leaves the decoder's input register, and with seven fills ahead of it
-       the macro can hold it for about 80 cycles. With TIMEOUT = 200 a return offered after
-       150 cycles is then matched after the miss has timed out, and it is dropped although
+       matched in the cycle after its transfer, and ``fetch_ret_ready`` can stay low for 13
+       cycles while the block before it waits for its broadcast window. With TIMEOUT = 200
+       and a request accepted in cycle 0, a return first offered in cycle 190 is matched in
+       cycle 204 at worst, after its miss timed out in cycle 201, and it is dropped although
        the L1 met the rule.
      - None in hardware. The interface specification counts the L1 latency to the first
-       offer of the return and requires it to stay at least 128 cycles below TIMEOUT.
+       offer of the return and bounds it by TIMEOUT - 14 cycles, derived from the decoder,
+       which holds one block from its return to cycle 1 of its fill's window.
      - not covered (open)
+   * - DR-26
+     - medium
+     - The tile was closed with its broadcast inputs arriving 400 ps after the clock. In the
+       placements of the top these inputs arrived up to about 370 ps later than that, because one
+       repeater register set at the middle of the tiles cannot reach tiles 300 to 375 um
+       away in 400 ps. The top's timing against the tile's model showed far less, because
+       the model carries the short capture path behind the pins and not the budget.
+     - The tile's input budget is 650 ps, which one repeater set reaches at SS, and the tile
+       captures these inputs through its 16-to-1 select alone. The alternative, a copy of
+       the repeater registers for each group of four tiles, costs about 894 um2, 7% of the
+       placed top.
+     - placement of the tile against its constraints, flat timing of the macro (not yet
+       run, open). The top's flow times these inputs against the tile's model, and in the
+       reworked top they arrived up to 772.5 ps after the clock.

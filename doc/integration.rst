@@ -11,7 +11,7 @@ grid and clock plan are derived in the design specification.
 
 .. figure:: mti_top_place.png
 
-   The first placement of the top: tiles in three rows, the hub band with the row of cache
+   The placement of the reworked top: tiles in three rows, the hub band with the row of cache
    SRAMs, the south-east annex and the keep-out.
 
 Hand-off views
@@ -61,8 +61,9 @@ east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,    M4, each at 
                ``scan_out[32:0]``                                   partner
 north    564   ``fetch_req_*``, ``fetch_ret_*``                     M7, within x = 230.76 to 339.05 um
 south    92    ``core_clk``                                         M7, at x = 548.808 um
+               ``scan_en``, ``test_mode``                           M7, at x = 283.73 and 285.78 um
                ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,    M7, within x = 384.66 to 546.81 um
-               ``ahb_*``, ``scan_en``, ``test_mode``
+               ``ahb_*``
 ======== ===== ==================================================== =========================================
 
 The order of the north and south pins inside their windows is chosen by the pin placer and is
@@ -175,9 +176,8 @@ interface specification. At power-up software brings the macro up in this order:
    macro has then loaded its reset configuration (base 0, TIMEOUT 4096), and ``ray_ready``
    can already be high. The first read after a fabric reset returns 0 whatever the state, so
    a read of 0 does not count.
-3. Write TIMEOUT if the reset value does not suit the L1. The L1's latency, from request to
-   the first offer of its return, must stay at least 128 cycles below TIMEOUT, because the
-   macro itself can hold a return for about 80 cycles before it is matched.
+3. Write TIMEOUT if the reset value does not suit the L1, whose latency it bounds (interface
+   specification, Integration rules).
 4. Write BASE_LO and then BASE_HI with the leaf table base, a multiple of 64. The BASE_HI
    write commits the base, and the core applies it at once, because no ray is in flight.
 5. Poll STATUS until it reads 0x2 again, then let the traversal unit send rays.
@@ -197,25 +197,22 @@ of tile k. Chain 32 holds the fabric-domain flops and is clocked by ``fabric_clk
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 
 Every ASAP7 scan flop has only an inverting output, so the data inverts once at every flop
-of a chain. In the first top placement the longest chain holds about 2,020 flops (up to 622
-of the top and 1,400 of a tile), or 20.2 us of shift. The lengths change with every placement and are
-delivered with the netlist.
+of a chain. The chain lengths change with every placement and are delivered with the
+netlist. The longest chain of the present placement is given in the design specification
+(Scan).
 
 Open items
 ----------
 
 * Routing, the clock tree and every hand-off view except the SDC are not built yet.
-* The first top placement fails setup by up to 174 ps at ideal clocks in the hit tree, the
-  traversal scheduler and the broadcast to the tiles. These need RTL changes, which are in
-  progress.
-* The top has 60,366 cells of its own after synthesis against the 25,500 that the project
-  allows (1.5 times the requirements' estimate), and the macro 494,110 cells against 433,000.
-* The first node step of every ray (the base triangle's footprint test) is specified but not
-  yet in the RTL, and five of the eleven testbench runs fail on the RTL for that reason.
+* The placed top still misses setup by a few picoseconds at ideal clocks (design
+  specification, Floorplan).
+* The top's own cells exceed the requirements' estimate, and the macro exceeds the
+  requirements' total (the size table at the head of the design specification).
 * Insertion delay, skew, static IR drop and the correlation of the Liberty models are not
   checked yet. Every timing figure of these notes rests on ideal clocks and on the SRAMs'
   typical-only models, so it is an estimate.
-* The margin of 128 cycles between the L1's latency and TIMEOUT rests on an estimate of the
-  macro's own return path and is not yet covered by a testbench run.
+* The L1 latency rule of the interface specification is derived from the RTL and not yet
+  covered by a testbench run.
 * The flow constraints take the mean clock arrival from a procedure of the sign-off tools.
   The hand-off SDC will carry the resolved values.

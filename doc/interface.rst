@@ -104,12 +104,21 @@ Fetch return port
 ~~~~~~~~~~~~~~~~~
 
 The L1 returns one leaf block for each accepted request, in any order. The macro identifies a
-block by its key field (``fetch_ret_data[25:0]``) alone. ``fetch_ret_ready`` is high while the
-input register of the decoder is empty, and it falls after each return and while the decoder
-backs up behind a fill that waits for the broadcast slot. A return is matched when it leaves
-that register, and one that matches nothing is dropped there. Its miss keeps counting toward
-the time-out until then, so the time a return waits there counts toward the time-out (see
-Integration rules).
+block by its key field (``fetch_ret_data[25:0]``) alone and matches it in the cycle after the
+transfer. ``fetch_ret_ready`` is high while the macro can take a block, and it falls after
+every transfer.
+
+==================================== =====================================================
+returned block                       ``fetch_ret_ready`` low after the transfer
+==================================== =====================================================
+matches no outstanding miss          1 cycle, and the block is dropped and counted
+matches a miss                       6 to 13 cycles, until cycle 1 of the block's broadcast
+                                     window, which waits for at most one window in
+                                     progress and one older cached leaf
+==================================== =====================================================
+
+The port therefore takes at most one matched block every 7 cycles. The time a block waits
+on the port counts toward its miss's time-out (see Integration rules).
 
 Registers
 ---------
@@ -246,7 +255,7 @@ gives the outcome, or states that the order is free.
      - It completes the oldest outstanding miss of the same key if there is one, or is
        dropped and counted otherwise. The later miss then takes this block, and its own
        return may be dropped in turn.
-   * - a return in the cycle in which its miss times out
+   * - a return matched in the cycle in which its miss times out
      - The time-out is taken and the return does not match that miss. Several misses that
        reach their time-out together complete one per cycle, lowest entry first, and one that
        is still waiting for its turn takes a matching return and no longer times out.
@@ -376,12 +385,12 @@ Integration rules
 * Every accepted fetch request must be answered by exactly one return, which carries the
   block of the requested address with its key in bits [25:0].
 * When TIMEOUT is nonzero, a miss times out TIMEOUT + 1 cycles after its request is accepted
-  unless its return has been matched by then. A return is matched when it leaves the input
-  register, and the macro can hold it on ``fetch_ret_ready`` or in that register for about 80
-  cycles when seven fills stand ahead of it (an estimate from the pipeline, not measured). The
-  L1's latency, from the edge at which a request is accepted to the first cycle in which its
-  return is offered, must therefore stay at least 128 cycles below TIMEOUT. A late return can
-  complete a newer miss of the same key with a block that was read under an older base.
+  unless its return has been matched by then. A return is matched in the cycle after its
+  transfer, and it waits on the port while the block before it is still held (see Fetch
+  return port), so up to 14 cycles pass from its first offer to its match. The L1's latency,
+  from the edge at which a request is accepted to the first cycle in which its return is
+  offered, must therefore be at most TIMEOUT - 14 cycles. A late return can complete a newer
+  miss of the same key with a block that was read under an older base.
 * With TIMEOUT = 0 the L1 must never lose a request. A lost return keeps its ray in flight
   until a core reset, and a base change or flush then never applies.
 * After a core reset the base must not be changed until every request accepted before the

@@ -15,12 +15,12 @@ The macro is implemented in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) w
 128 copies are placed unchanged. It has two levels of hierarchy.
 
 ========== ================================================= ================ ================ ==================
-level      contents                                          routing layers   requirements     first synthesis
+level      contents                                          routing layers   requirements     synthesis
 ========== ================================================= ================ ================ ==================
-mti_tile   one micro-triangle test per cycle                 M1 to M5         about 26,000     27,109 cells,
-                                                                              cells            2,555 flops
-mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  about 17,000     60,366 cells of
-           record files                                      on M8 and M9     cells of its own its own, 13,430
+mti_tile   one micro-triangle test per cycle                 M1 to M5         about 26,000     27,690 cells,
+                                                                              cells            2,799 flops
+mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  about 17,000     48,267 cells of
+           record files                                      on M8 and M9     cells of its own its own, 11,902
                                                                                                flops
 ========== ================================================= ================ ================ ==================
 
@@ -29,19 +29,20 @@ leaf, so any count below 16 gives at most 12.8 tests per cycle and a leaf latenc
 cycles or more. Both throughput criteria fail, so a size overrun is reported as such and is
 never met by removing tiles.
 
-The first synthesis (run record *First synthesis of both levels*) found the tile 4% above the
-requirements' estimate and the top 3.5 times above it. With sixteen tiles the macro holds
-16 x 27,109 + 60,366 = 494,110 cells against the 433,000 of the requirements (14% over). The
-top's overrun comes from its registers, 13,430 against the 8,300 that the architecture
-counted, and it stands as an open size item. The tile grew to 27,690 cells and 2,799 flops
-with the Booth rows of its T_n and reciprocal products, and the floorplan below is sized from
-that netlist.
+The tile figure includes the Booth rows of its T_n and reciprocal products, and the floorplan
+is sized from that netlist. The top figure comes from the second round of the top RTL
+(synthesis at high effort), in which the traversal alone takes 24,479 cells. The first
+synthesis had given the top 60,366 cells and 13,430 flops, against the 8,300 flops that the
+architecture counted (run record *First synthesis of both levels*). With sixteen tiles the
+macro holds 16 x 27,690 + 48,267 = 491,307 cells against the 433,000 of the requirements
+(13% over).
 
-The locked ``cells`` limits of the sign-off configuration, 52,000 for the tile and 34,000 for
-the top, are twice the requirements' figures, so the sign-off size check alone would pass
-designs twice too large. The project holds each level to 1.5 times the requirements' figure
-(39,000 and 25,500 placed cells, buffers and ties aside) in its own floorplan check. The tile
-meets that bar and the top does not.
+Each level has two size bars. The sign-off size check allows 1.5 times the locked ``cells``
+limit, 78,000 synthesized cells for the tile and 51,000 for the top, which is three times the
+requirements' figures. The project therefore holds each level to 1.5 times the requirements'
+figure (39,000 and 25,500 placed cells, buffers and ties aside) in its own floorplan check.
+The tile meets both bars. The top now meets the sign-off bar but is still 2.8 times the
+requirements' estimate and fails the project's bar, which stands as an open size item.
 
 Geometry and arithmetic
 -----------------------
@@ -119,8 +120,8 @@ kz kx ky
 2  0  1
 == == ==
 
-The per-ray constants are computed once per leaf at the top and broadcast with it, and once
-per step in the traversal::
+The traversal computes the per-ray constants in every step, and the tiles receive those of
+a leaf's ray with the leaf's broadcast (see Top pipeline)::
 
     Kx = Sx o[kz] - 2^18 o[kx]
     Ky = Sy o[kz] - 2^18 o[ky]
@@ -241,9 +242,11 @@ test of every micro-triangle.
 
 The base triangle is tested too, so only a leaf whose footprint passes is ever fetched, at
 every depth. The first step of every ray visits a virtual parent with the grid corners (0, 0),
-(128, 0) and (0, 128), whose child 0 is the base triangle (see Traversal). Grid coordinates
-in the traversal therefore reach 128. Only child 0 of V is kept, so the corners of V's other
-children never affect a result.
+(128, 0) and (0, 128), whose child 0 is the base triangle (see Traversal). Only child 0 of V
+is kept, so the corners of V's other children never affect a result. The traversal holds grid
+points in 4 bits in units of 8, in which V's corners B and C (16 units) wrap onto A. That
+spoils children 1 and 2 of V alone, while child 0 keeps its exact corners (0, 0), (64, 0)
+and (0, 64).
 
 Closest hit
 ~~~~~~~~~~~
@@ -370,11 +373,13 @@ unit             function                                                     st
 mti_ray_in       accepts a ray into a free slot and writes its static fields  free list of 32 slots
 mti_ray_store    wraps the four 32x46 register files, one read and one write  168 of 184 bits per slot
                  per cycle
-mti_trav         stacks, ready-ray scheduler, four footprint tests per step   stacks, tmax, best hit
-mti_leaf_queue   cached leaf job with its ray's transform                     1 entry
+mti_trav         stacks, ready-ray scheduler, four footprint tests and the    stacks, tmax, best hit
+                 ray constants per step
+mti_leaf_queue   cached leaf job with its ray's transform and constants       1 entry
 mti_cache        nine SRAMs, valid flops, tag compare                         256 lines
 mti_fetch        miss entries, fetch requests, return matching, time-outs     8 entries
-mti_decoder      rebuilds the 45 displacements of a returned block            pipeline registers
+mti_decoder      takes a returned block, rebuilds its 45 displacements in     1 block
+                 place and holds it as the fill
 mti_bcast        broadcast window, broadcast and repeater registers           1 window
 mti_tile (x16)   micro-triangle test                                          hardened block
 mti_hit_tree     16-to-1 closest hit, quarter merge, tmax update              pipeline registers
@@ -420,17 +425,15 @@ least one node step. A depth-0 ray takes exactly one node step, followed by one 
 its base triangle passes, and a ray of depth D takes one node step on V and one on each node
 of levels 0 to D - 1 that it reaches.
 
-A node step issued in cycle s reads the record files in cycle s, its tests return and the
-stack is updated at the edge that ends cycle s + 5, and the new top is bypassed to the
-scheduler, so the ray can issue again in cycle s + 6. The node steps of a lone ray are
-therefore exactly six cycles apart. A leaf step issued in cycle s reads the record in cycle s
-and pops its leaf, or is replayed, at the edge that ends cycle s + 2, and the ray can issue
-again from cycle s + 3.
+The cycles of both kinds of step are given in Top pipeline. The stack is updated in the
+cycle in which the footprint tests return, and the new top is bypassed to the scheduler, so a
+ray can issue again in the cycle after its node step ends. A leaf step pops its leaf, or is
+replayed, at the end of its third cycle, and its ray can issue again in the next cycle.
 
 The scheduler issues at most one step per cycle. A ray with a leaf step is preferred when the
 leaf path can take a leaf, and otherwise the ready rays are served round-robin. A fill takes
-the record read port for one cycle to fetch its ray's transform, and no step is issued in
-that cycle.
+the record read port for one cycle to fetch its ray's transform and constants, and no step is
+issued in that cycle.
 
 A ray is done when its stack is empty and its count of leaves in flight is zero. Its hit
 record then enters the result queue, or the ray waits in its slot while the queue is full,
@@ -446,8 +449,8 @@ slot in that cycle). A popped leaf increments the count of leaves in flight of i
 * With the valid flop clear at the pop, the leaf is a miss at once and takes neither the
   queue nor the slot.
 * With the valid flop set, the leaf becomes the cached job in the leaf queue, with its ray's
-  transform (kz, s, Sx, Sy, Sz, Kx, Ky, Kz) from the record read of its pop step and its
-  ray's slot number.
+  slot number and transform (kz, s, Sx, Sy, Sz) from the record read of its pop step. The
+  ray's constants Kx, Ky and Kz follow one cycle later.
 
 The broadcast slot runs windows of four cycles and grants each window to the older of the
 waiting jobs, the cached job and the fill. A fill counts its age from the cycle it reaches
@@ -478,9 +481,9 @@ Each miss entry holds the key, the ray slot, a state (reserved, waiting to reque
 outstanding, filling) and a 16-bit wait counter. Requests are issued in the order in which
 the leaves became misses, at most one per cycle, while ``fetch_req_ready`` is high.
 
-The wait counter clears when the request is accepted and counts core cycles only while the
-entry is outstanding, saturating at 2^16 - 1. When TIMEOUT is nonzero and the counter reaches
-TIMEOUT or more, the miss times out. Status bit 93 of its ray is set, the ray's count of
+The wait counter is zero whenever the entry is not outstanding, and it counts core cycles
+from the acceptance of the request while the entry is outstanding, saturating at 2^16 - 1.
+When TIMEOUT is nonzero and the counter reaches TIMEOUT or more, the miss times out. Status bit 93 of its ray is set, the ray's count of
 leaves in flight is decremented, the entry is freed and the time-out counter increments. An
 entry matched by a return stops counting, so a leaf that is being filled cannot time out. A
 time-out is taken ahead of a return in the same cycle, and the entry that times out does not
@@ -488,24 +491,23 @@ match that return. At most one entry times out per cycle, lowest entry first. TI
 disables time-outs. The outcomes when a return, a time-out and a fill meet on one entry or one
 cache index are given in the interface specification.
 
-A return (``fetch_ret_valid`` and ``fetch_ret_ready`` high) is matched by key against every
-outstanding entry, and the oldest matching entry takes it. A return that matches no
-outstanding entry is dropped and counted. ``fetch_ret_ready`` is high while the input
-register of the decoder is empty. A block in that register is matched against the miss
-entries and moves on, and the decoder backs up to it while the fill register waits for the
-slot. The entry keeps counting until its block leaves the input register, so the time a
-block waits there counts toward the time-out. A matched block is decoded level by level, then reads its ray's record once to get the
-transform, and waits in the fill register for the slot. Its entry is freed when the fill's
-window starts.
+A return (``fetch_ret_valid`` and ``fetch_ret_ready`` high) is taken only while the decoder
+is free, and its key is matched in the next cycle against every outstanding entry. The oldest
+matching entry takes it and stops counting. A return that matches no outstanding entry is
+dropped and counted, and the decoder is free again in the cycle after the match. A matched
+block is decoded in place, one level per cycle, reads its ray's record once for the transform
+and the constants, and then waits in the same registers as the fill for the slot. Its entry
+is freed when the fill's window starts, and the decoder in cycle 1 of that window. The cycles
+are given in Top pipeline.
 
 Hit tree
 ~~~~~~~~
 
 One register stage carries the tile results to the tree. The tree selects the least (t, m)
 among the hitting tiles of each quarter, the four quarters of a leaf are merged, and the
-result is compared with the ray's tmax and best hit (see Closest hit). The tree and the merge
-take three cycles and the tmax compare and write one more. The count of leaves in flight of
-the ray is decremented in the cycle of the tmax write.
+result is compared with the ray's tmax and best hit (see Closest hit). The count of leaves in
+flight of the ray is decremented in the cycle of the tmax write. The stage positions are
+given in Top pipeline.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -517,8 +519,7 @@ ray slots          32                    ``ray_ready`` is low
 stack              4 entries per ray     cannot overflow
 leaf queue         1 cached job          leaf steps replay
 miss entries       8                     leaf steps replay
-decoder            one block per stage   ``fetch_ret_ready`` is low
-fill register      1 block               the decoder stalls
+decoder and fill   1 block               ``fetch_ret_ready`` is low
 broadcast slot     1 window              jobs wait, oldest first
 result queue       4 records             finished rays wait in their slots
 ================== ===================== ===============================================
@@ -555,10 +556,10 @@ Throughput
 Each window carries 64 tests (16 tiles, four quarters), so back-to-back windows give 16 tests
 per cycle. In the sustained workload (depth-0 rays on cached leaves, one leaf per ray) a result
 leaves every four cycles. Each such ray takes three scheduler steps (the node step on V, the
-leaf step and the step that returns its record), so the scheduler is three quarters busy. A ray
-spends about 40 cycles from its acceptance to its result (estimate: the record write, six
-cycles for the node step, the leaf step, the leaf latency, the step that returns the record and
-the result queue), so about ten rays are in flight at a time, well within the 32 slots.
+leaf step and the step that returns its record), so the scheduler is three quarters busy. By
+the fixed latencies of Top pipeline a ray spends at least 35 cycles from its acceptance to
+its result, and up to 42 when its window waits, so about ten rays are in flight at a time,
+well within the 32 slots.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -599,45 +600,83 @@ The tile has no reset. After power-up its outputs are unknown until seven cycles
 Top pipeline
 ~~~~~~~~~~~~
 
-The latencies in this table are fixed by the requirements or by the slot and bound of the
-previous sections, and the testbench measures them at the ports. Cycle 0 is the cycle in
-which the step or window starts.
+All latencies of the top are fixed. Cycle 0 is the cycle of the event named first, and the
+testbench measures the intervals that reach the ports.
 
-=============================== =================================================================
-event                           cycle
-=============================== =================================================================
-node step                       record read in 0, stack updated at the end of 5, reissue in 6
-leaf step                       record read in 0, leaf popped or step replayed at the end of 2
-broadcast window                SRAM read or write in 0, tag compare in 1, broadcast register
-                                in 2, tile inputs and ``leaf_valid`` in 3
-tile result of quarter q        10 + q cycles after ``leaf_valid``
-tile to tree                    1 register stage
-tree and quarter merge          3
-tmax compare and write          1, with the count of leaves in flight decremented
-=============================== =================================================================
+=========================== ========= ===========================================================
+interval                    cycles    stages
+=========================== ========= ===========================================================
+ray accepted to first step  2         input register, record write and stack start in 1, root
+                                      node step issued in 2
+node step to next step      6         see the node step table below
+leaf step to pop            2         leaf popped or step replayed at the end of 2
+pop to window               1 to 8    job in the leaf queue in 1, up to 7 more behind one
+                                      window and one fill
+window to tiles             3         SRAM read or fill write in 0, tag compare and broadcast
+                                      register load in 1, repeater register load in 2,
+                                      ``leaf_valid`` at the tiles in 3
+``leaf_valid`` to result    10 + q    quarter q
+tile result to tree         1         register stage
+tree to merged result       3         16 to 4, 4 to 1, quarter merge
+merged result to tmax       1         compare and write, count of leaves in flight decremented
+done step to result         3         record pushed at the end of 2, ``res_valid`` in 3
+return accepted to fill     5         key match in 1, record read in 2, transform in 4, fill
+                                      can be granted from 5
+fill window to free decoder 1         decoder freed in window cycle 1, ``fetch_ret_ready`` high
+                                      in 2
+=========================== ========= ===========================================================
 
-The remaining stage positions are choices of the present RTL and can change with it.
+A lone ray that pops no leaf raises ``res_valid`` 6 n + 5 cycles after its acceptance, where
+n is its number of node steps.
 
+====== ==========================================================================================
+cycle  node step stage
+====== ==========================================================================================
+s      issue, record read
+s + 1  record fields, stack top, node corner and the six grid points
+s + 2  S o[kz] products, pre-shifted span, leaf pop and the record of a finished ray
+s + 3  Kx, Ky and Kz sums (sent to the leaf queue for a leaf step and to the decoder for a fill
+       read), the six bound constants, grid terms
+s + 4  36 sign tests (six bounds at each of the six grid points)
+s + 5  child masks, stack update and bypass to the scheduler
+s + 6  next step of the same ray
+====== ==========================================================================================
+
+The rest of the organization is a choice of the present RTL and can change with it.
+
+* Stack. The top entry's level is 3 bits wide and holds l + 2, so an accepted ray starts at 0
+  with mask 0001. The three entries below it keep 2 bits. A registered flag per ray marks a top
+  entry whose next child is a leaf, so the scheduler needs no compare of level and depth.
 * Scheduler. Steps are issued by class: leaf steps first, then node steps, then the step
   that returns a finished ray's record, round-robin within a class. The leaf path can take a
   leaf when a miss entry is free and no leaf step is in its first two cycles, so at most one
-  leaf step is in flight. A replayed ray is ready again three cycles after it was issued.
+  leaf step is in flight.
 * Finished rays. A ray whose stack is empty and whose count of leaves in flight is zero takes
-  one more step, which reads its record for the tag, the base triangle index and kz. The hit
-  record enters the result queue at the end of that step's third cycle, and the slot is freed
-  then. The step is issued only while the queue count plus such steps in flight is below 4.
+  one more step, which reads its record for the tag, the base triangle index and kz. The slot
+  is freed when the record enters the result queue. The step is issued only while the queue
+  count plus such steps in flight is below 4.
 * Records. The static fields are {ray[191:56], ray[31:0]}, split 46, 46, 46 and 30 bits over
   the four register files, and the top 16 bits of the last file are masked off on write.
 * Footprint test. Each bound of the box becomes a sign test on one corner, because a box edge
   is at or below zero exactly when some corner is. For each axis the ray's shear picks which
   displacement end gives the highest and the lowest value, and the offsets (2^22 for x and y,
   E and tmax for z) are folded into 48-bit constants before the sum.
+* Ray constants. Stage s + 3 is idle in leaf steps and fill reads, so it computes Kx, Ky and
+  Kz for the broadcast. The leaf queue and the decoder carry these 134 bits beside the
+  66-bit transform and load them one cycle after the job. The broadcast reads them in window
+  cycle 1 and has no multipliers.
+* Hit tree. Each 4-to-1 pick compares all six pairs of its inputs at once and selects one-hot.
+  When no candidate hits, the pick follows t alone, and only the hit bit is read.
 * Misses. Every popped leaf reserves a miss entry, cached leaves too, and a cached leaf frees
   it in cycle 1 of its window when the tag matches. Request order is kept by an 8 x 8 age
   matrix, and a failed tag compare counts as older than a miss popped in the same cycle.
-* Returns. ``fetch_ret_ready`` is high while the decoder's input register is empty, so at
-  most one block is taken every two cycles. A block is matched as it leaves that register. The
-  last decoder stage is the fill register, which is released in cycle 1 of the fill's window.
+* Decoder. One register set holds a block from its return to its fill. Each vertex takes its
+  correction at the load and its displacement when its level is decoded, levels 1 to 3 in
+  the cycles of the match, the record read and the one after. ``fetch_ret_ready`` is high
+  while the decoder is free, so it takes at most one matched block every 7 cycles.
+* Clock gates. Gates in place of hold multiplexers serve the tmax and best hit of every ray
+  (32 gates), the hit tree's capture of the tile results, the result queue entries, the keys
+  of the miss entries and the ray input register. These registers have no reset.
 * Events. RAYS counts in the cycle after the accept, RESULTS at the port handshake, and
   LEAF_HITS and LEAF_FILLS in cycle 1 of the window. The leaf latency runs from the pop (the
   third cycle of the leaf step) to the first cycle in which tmax holds the result.
@@ -668,9 +707,9 @@ control register that does reset. The flops of the reset synchronizer have no re
 AHB-Lite convention and is used directly in the fabric domain, so the slave leaves reset on
 the same edge as the bus master. ``ray_ready``, ``res_valid``, ``fetch_req_valid`` and
 ``fetch_ret_ready`` are gated with the synchronized core reset next to the pins, so no
-handshake completes at the edge at which the reset takes effect. Every clock-gate enable is
-forced on by the reset of its domain as well as by ``test_mode``, so a gated register always
-sees its reset.
+handshake completes at the edge at which the reset takes effect. A clock gate that serves a
+register with a reset has its enable forced on by the reset of its domain, so the register
+always sees its reset. ``test_mode`` forces every enable on.
 
 The core holds its own copy of the configuration, the leaf table base (48 bits) and TIMEOUT
 (16 bits), which reset to 0 and 4096. A load whose base differs from the current base, or
@@ -721,20 +760,25 @@ and leave 80% of the cycle to the buffer tree across the die. Both sign-off mode
 case analysis, and the flow holds ``test_mode`` at 0, because it only opens clock gates and
 holds resets and SRAM enables, which the shift mode times at 10 ns.
 
-The tile budgets are the project's own. Every tile input is driven by a channel repeater
-register of the top, whose share is its clock-to-output (about 60 ps with derate) and a route
-of at most about 100 um (about 50 ps buffered on M4 and M5 at SS, from 2 kohm and 19 fF per 100
-um). With margin for the detours of the 495-bit bus the top takes 400 ps, and the tile keeps
-600 ps less uncertainty and setup from its pin to its first register. Tile results reach the
-hit tree's registers in the band one stage later. The farthest tiles, in row 3, are about 200
-um of route away (about 100 ps), and with the tree register's setup, the uncertainty, derate
-and margin the top takes 500 ps. The tile keeps 500 ps for its output register and its route to
+The tile budgets are the project's own. One set of repeater registers at the middle of the
+tiles' span (see Broadcast repeaters) drives every tile input, and its buffer trees reach the
+farthest tile pins, 300 to 375 um away, in up to about 650 ps at SS. In a trial placement
+that held these inputs to 400 ps, repair still left the farthest tiles (0, 9 and 11) at up to
+497 ps. The tile captures these
+inputs through its 16-to-1 select alone (Tile pipeline, cycle 0), so the top takes 650 ps and
+the tile keeps 350 ps less uncertainty and setup. The history of this budget is DR-26 of the
+design review.
+
+Tile results reach the hit tree's registers in the band one stage later. The farthest tiles,
+in row 3, are about 200 um of route away (about 100 ps buffered on M4 and M5 at SS, from
+2 kohm and 19 fF per 100 um), and with the tree register's setup, the uncertainty, derate and
+margin the top takes 500 ps. The tile keeps 500 ps for its output register and its route to
 the pin.
 
 ============================================ ========= =========
 tile ports                                   input     output
 ============================================ ========= =========
-``tile_index``, ``leaf_*``, ``ray_*``        400 ps
+``tile_index``, ``leaf_*``, ``ray_*``        650 ps
 ``hit``, ``hit_t``, ``hit_b1``, ``hit_b2``             500 ps
 ``scan_in``, ``scan_en``, ``test_mode``      40%
 ``scan_out``                                           50%
@@ -777,23 +821,38 @@ chains on the database.
 * After global placement the chains are stitched by location. The tile's 2,799 flops are
   split at their median x into two chains of 1,400 and 1,399 flops, each ordered down and up
   columns 4 um wide.
-* Top chain k (0 to 31) takes the top's core-domain flops nearest to its tile pin, at most 1.5
-  times an even share (622 flops), ordered in columns 8 um wide, and then enters tile k/2 at
-  ``scan_in[k mod 2]``. In the first top placement 28 chains take 20 to 622 flops and four take
-  none. Chain 32 holds the 145 fabric-domain flops.
+* The top's core-domain flops are cut into 32 parts of equal count (at most one apart) by
+  halving the longer side of their box five times. Each part is matched to one of the 32
+  tile chain inputs, nearest pairs first and then by swaps while the summed distance falls.
+  Part k is ordered in columns 8 um wide towards its tile pin and enters tile k/2 at
+  ``scan_in[k mod 2]``. Chain 32 holds the 145 fabric-domain flops.
 
 The ASAP7 scan flop has only a QN output, so every chain inverts, and the shift simulation
-allows for it. The longest chain holds at most 622 + 1,400 = 2,022 flops, or 20.2 us of
-shift at 100 MHz.
+allows for it. In the placement of the reworked top every core chain takes 366 or 367 of the
+top's flops, so the longest chain holds 367 + 1,400 = 1,767 flops, or 17.7 us of shift at
+100 MHz.
 
 Floorplan
 ---------
 
-The figures in this section come from the first placements of both levels (run records *Tile
-placement* and *Top placement*). The flow computes every size from the synthesized netlist and
-finds macros and ports by query, so the figures move with the RTL. The clock tree has not been
-built, so every timing figure below rests on ideal clocks, and the SRAM timing on their
-typical-only models. Those figures are estimates.
+The figures in this section come from the latest placements of both levels (run records
+*Tile placement with hold repair* and *Top placement of the reworked top*). The flow computes
+every size from the synthesized netlist and finds macros and ports by query, so the figures
+move with the RTL. The clock tree has not been built, so every timing figure below rests on
+ideal clocks, and the SRAM timing on their typical-only models. Those figures are estimates.
+
+======== ========= ========== ========= ========== ============
+level    WNS (ps)  TNS (ps)   hold (ps) cells      area (um2)
+======== ========= ========== ========= ========== ============
+mti_tile +8.8      0.0        +16.0     29,142     4,182.6
+mti_top  -12.2     -78.5      +5.9      85,277     12,069.0
+======== ========= ========== ========= ========== ============
+
+Hold is repaired after setup at placement with a margin of 5 ps at both levels, and will be
+repaired again behind the clock tree. The top's worst path runs from the configured TIMEOUT
+through the miss compare into a ray's count of leaves in flight, 24 cells deep. Placements of
+one netlist have moved by 50 to 60 ps at single units, so the top's figure is not a stable
+margin.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -809,7 +868,7 @@ The side is an odd number of half M4 pitches, so a copy mirrored about x keeps i
 on the top's M4 tracks (pitch 0.048 um, offset 0.012 um). The core is 83.808 x 83.700 um from
 (0.54, 0.54), whole sites of 0.054 um and whole rows of 0.27 um. Utilization with scan is
 58.1% at the start and 59.8% after placement, with taps every 25 um and a placement density
-of 0.70.
+of 0.70. Hold repair then adds 235 buffers, 0.4% of the cell area.
 
 A tile has 794 pins: 730 broadcast inputs (``leaf_valid``, ``leaf_disp``, the corner and edge
 vectors and the ray transform), 53 result outputs, the clock, ``tile_index``, two scan inputs
@@ -845,14 +904,14 @@ row 2            100.032 to 184.968   84.94    six tiles, R0, pins facing north 
 channel          90.072 to 100.032    9.96
 row 3            5.136 to 90.072      84.94    four tiles in columns 1 to 4, R0, and the
                                                south-east annex in columns 5 and 6 (AHB slave,
-                                               reset synchronizers, clock root, test control,
-                                               keep-out)
+                                               reset synchronizers, clock root, keep-out)
 ================ ==================== ======== ===============================================
 
 The band height is what the 1.6:1 outline leaves after three tile rows, so it is not sized by
-its logic. The top's own cells take 8,803 um2 after synthesis and 9,782 um2 with scan, in
-about 71,000 um2 of core outside the macros: 13.7% at the start and 18.6% after placement.
-Timing-driven placement added 3,495 um2 of buffers, most of them on the broadcast.
+its logic. The top's own cells take 7,346.1 um2 after synthesis and 8,212.4 um2 with scan, in
+about 71,000 um2 of core outside the macros: 11.5% at the start and 16.9% after placement.
+Placement adds 3,856.6 um2, of which the broadcast trees take 2,412.8 um2 (22,880 buffers and
+inverters).
 
 Tiles
 ~~~~~
@@ -873,6 +932,22 @@ group   tiles                                    place
 Row 1 is placed at y = 266.304 um in MX, row 2 at 100.032 um and row 3 at 5.136 um in R0.
 Row 3 takes its broadcast and result wires from the channel between rows 2 and 3 and over
 row 2 on M6 and M7, which the tiles do not use.
+
+Broadcast repeaters
+~~~~~~~~~~~~~~~~~~~
+
+The 730 repeater registers that drive the tile inputs are placed by the flow before global
+placement, spread over a box at the middle of the tiles' span (x from 254.7 to 314.7 um,
+y from 187.0 to 202.6 um, 13 to a row) between the band's south edge and the SRAM row. They
+are held fixed through global placement and released for legalization. The flow finds them
+from the tiles' ``leaf_*`` and ``ray_*`` pins back through buffers and inverters.
+
+The placer cannot be left to place them. A repeater register lies inside the box of its
+sixteen tile loads, where its position does not change the length of its output net, so it
+drifts towards the source of its input next to the record files, and its tree must then
+cross the die from one corner. A placement region for the registers fails as well, because
+the buffers that repair adds on their nets join the region and legalization pulls them back
+into it (run record *Top placement: broadcast repeaters and scan enable*).
 
 SRAMs and record files
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -902,17 +977,20 @@ east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,  M4, each at th
 north    564   the fetch request and return ports                 M7, in a window of
                                                                   564 x 0.192 = 108.29 um
                                                                   centred on the die
-south    92    ``core_clk`` 1 um west of the keep-out, and        M7
+south    92    ``core_clk`` 1 um west of the keep-out,            M7
+               ``scan_en`` and ``test_mode`` in the channel
+               of row 3 nearest the middle of the tiles, and
                under the annex ``core_rst_n``, ``fabric_clk``,
-               ``fabric_rst_n``, AHB-Lite, ``scan_en``,
-               ``test_mode``
+               ``fabric_rst_n`` and AHB-Lite
 ======== ===== ================================================== ===============================
 
 ``res_data[n]`` lies at the same offset on the east edge as ``ray_data[n]`` on the west edge,
 ``res_valid`` and ``res_ready`` opposite ``ray_valid`` and ``ray_ready``, and ``scan_out[n]``
 opposite ``scan_in[n]``, so mirrored SMs route both ports through one channel. The 227 west
 pins span 75.9 um of the band's 81.34 um, so both ports enter the band without crossing a
-tile. Signals route on M2 to M7 and the clock on M4 to M7.
+tile. ``scan_en`` and ``test_mode`` stand between columns 3 and 4 so that their buffer trees
+reach the farthest tiles by the shortest way. From under the annex the tree to tile 0 missed
+its budget. Signals route on M2 to M7 and the clock on M4 to M7.
 
 Channels and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1025,3 +1103,26 @@ window and C the number of cycles from its first to its last result.
 ``leaf_update_cycles_max`` is LEAF_LAT_MAX, read over AHB after a snapshot at the end of the
 sustained run. The steps run checks the node-step spacing at the ports: two lone rays that pop
 no leaf, with s1 and s2 node steps, differ in result latency by exactly 6 (s2 - s1) cycles.
+
+All eleven runs pass on the present RTL, in Verilator and in the simulator, with
+``tests_per_cycle`` at 16.26 and ``leaf_update_cycles_max`` at 25.
+
+The sign-off mutant check runs the tile testbench on 30 mutants drawn over all modules and 20
+in control logic. It catches 28 and 19 of them, with every line and branch covered, after
+directed vectors were added for the leading one of abs(det) from bit 24 to bit 30, for zero
+edge functions on horizontal edges and for det = -1. The three survivors change no output
+(run record *Tile mutants*).
+
+======================================== ===================================================
+survivor                                 why no output changes
+======================================== ===================================================
+``leading[32]`` of the det alignment     The corners are 16-bit signed, so abs(det) is at most
+stuck at 0                               65,535^2, below 2^32, and the bit is always 0.
+``leading[33]`` of the det alignment     The term reduces to bit 32 of V. For a micro-triangle
+inverted                                 that passes the inside test abs(V) <= abs(det) < 2^32,
+                                         and for one that fails, t, b1 and b2 are undefined.
+``det_zero`` stuck at 0                  With det = 0 all three edge functions are zero, and all
+                                         three edges cannot be owned, because their e.y must be 0
+                                         and their e.x, which sum to zero, all negative. The
+                                         inside test fails without the flag.
+======================================== ===================================================
