@@ -37,6 +37,7 @@ SDC_mti_top ?= constraints/mti_top.sdc
 export PLATFORM_DIR FLOW_DIR THREADS BLOCK_VIEW_DIR DONT_USE
 
 include tools/tools.mk
+include checks/checks.mk
 
 # a stage runs again when the hash of its inputs changes, not their dates
 update_hash = mkdir -p $(@D)/logs; { echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new; \

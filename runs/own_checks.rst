@@ -1,0 +1,93 @@
+Project checks outside sign-off
+===============================
+
+Five checks of the project's own cover what the sign-off command does not measure. Each is a make
+target of ``checks/checks.mk``, prints one ``PASS`` or ``FAIL`` line with its figures, keeps its logs
+in ``build/checks/`` and exits nonzero when it fails or cannot run. ``make -k checks`` runs all five.
+
+==================  ===================  =====================================================
+Target              Key                  What it measures
+==================  ===================  =====================================================
+check-reset-x       reset_x              unknown control outputs after each reset, four-state
+check-shift         scan_shift           a pattern through every scan chain at 100 MHz
+check-slvt          slvt_share           SLVT cells in each level and in the whole macro
+check-latency       clock_latency        core clock insertion delay and skew, SS and FF
+check-flat-timing   flat_timing          setup and hold of the routed flat design, both modes
+==================  ===================  =====================================================
+
+Results
+-------
+
+The figures below were taken with the tile at ``9_final`` (routed, with parasitics) and the top at
+``5_place``.
+
+==================  =========  ================================================================
+Key                 Result     Figures
+==================  =========  ================================================================
+reset_x             PASS       0 unknown of 8,082 samples of the six control outputs, on the RTL
+                               and on the synthesized top with the tiles as RTL
+scan_shift          PASS       tile: 2 chains of 1,399 and 1,400 flops; top: 33 chains of 145
+                               to 1,767 flops, every one at its traced length and parity
+slvt_share          PASS       tile 13.8%, top 9.7%, macro 13.2% (limit 35%)
+clock_latency       FAIL       SS 4,116 ps insertion, 1,556 ps skew; FF 1,848 ps, 611 ps
+                               (limits 595 ps and 100 ps) over 56,531 flops
+flat_timing         FAIL       not routed yet: the top has no routed netlist and parasitics
+==================  =========  ================================================================
+
+The latency fails because the top has no clock tree yet: 5,507 of its flops sit on the
+``core_clk`` pin's net, driven by the port's driving cell. Timed alone from its own pin with its
+parasitics, the routed tile's tree reaches its flops in 117 to 134 ps at SS and 74 to 87 ps at FF,
+inside the 180 ps share of a tile. Both failing checks are on the pending list.
+
+Method
+------
+
+The reset simulation holds both resets for 12 fabric cycles from power-up, then applies a core
+reset alone (asynchronous at the pin) and a fabric reset alone (released on a fabric edge). All
+other inputs are idle, with ``ahb_hready`` high. The six control outputs are sampled on every
+falling edge of either clock, from 8 fabric cycles into each reset until 300 core cycles after it
+ends, which covers the configuration reload after a core reset. The netlist run takes the kit's
+RVT cell models with ``-nospecify``. The LVT and SLVT models are the same text with the suffix
+changed, written into the build folder by ``checks/cell_models.py``.
+
+The shift check reads the netlists of ``5_place`` written from each level's DEF. It traces each
+chain from ``scan_in`` to ``scan_out`` through buffers and inverters, and through the tile's own
+chains at each tile instance. Every scan flop counts as one inversion, since the ASAP7 scan flop
+has QN only. The trace fails when a net reaches no chain element, two of them, or leaves a scan
+flop outside every chain. The testbench then shifts a pseudo-random pattern through all chains at
+once with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz, and requires 256
+consecutive output bits to equal the input delayed by exactly the traced length, inverted when
+the parity is odd. No chain at either level has an inverter between flops.
+
+The SLVT share counts the components of each level's latest DEF after placement. Fill, decap and
+tap cells, SRAMs and tiles are left out, and the tile's cells count once for every tile instance
+in the top.
+
+Latency and flat timing link the top and tile netlists in laypnr from Liberty alone and read the
+tile's parasitics into every tile instance with ``read_spef -path``. The latency is the rising
+clock arrival at every flop on ``core_clk`` without the on-chip variation derates, and the skew is
+the spread between the earliest and the latest flop. A level whose clock pin reaches flops
+directly is reported as having no tree and fails. The SRAM views are typical only and serve both
+corners. A session of 570,000 cells takes about 30 seconds.
+
+Runs on bad inputs
+------------------
+
+Each check was seen to fail on a throwaway copy outside the repository:
+
+* reset_x: an unreset register ORed into ``ray_ready`` gave 36 unknown samples after power-up.
+* scan_shift: one tile flop with ``SE`` tied low left chain 0 of the tile and every even top chain
+  without the pattern. A tile flop fed back on its own ``SI`` failed the trace (chain 0, net
+  ``_00222_`` after 139 flops reaches nothing).
+* slvt_share: the tile's DEF with every cell renamed to SLVT gave tile 100.0% and macro 86.6%.
+* clock_latency: an empty build folder gave "a placed DEF of mti_tile is missing".
+* flat_timing: fails today for want of a routed top.
+
+Open points
+-----------
+
+* The tile's SPEF leaves 6,396 loads of 794 nets without a resistive path to their drivers
+  (STA-3192), so some tile nets are timed on lumped capacitance.
+* The top is timed without parasitics until it has been routed.
+* The shift check runs on the netlist before the clock tree. After the tree, buffers on the clock
+  in a zero-delay simulation can race the shift data, so a later stage needs timing from SDF.
