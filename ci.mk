@@ -7,10 +7,11 @@ CI_STEPS := function-mti_tile function-mti_top place-mti_tile equiv-mti_tile \
   early-mti_tile early-mti_top floorplan-mti_tile floorplan-mti_top
 
 # every step runs so that one failure hides none of the rest. a step that could not run counts as failed.
+# two steps run side by side, so that the top's mutants overlap the tile's flow.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(addprefix ci-,$(CI_STEPS)) || true
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 --output-sync=target $(addprefix ci-,$(CI_STEPS)) || true
 	@passed=$$(ls $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
 	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	  for step in $(CI_STEPS); do \
@@ -21,7 +22,7 @@ ci:
 
 # sources, lock and testbench; mutants for each level whose bench passes
 CI_FUNCTION_mti_tile := lock,design,bench,mutants
-CI_FUNCTION_mti_top := lock,design,bench
+CI_FUNCTION_mti_top := lock,design,bench,mutants
 define ci_function
 ci-function-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --only $$(CI_FUNCTION_$(1)) --out $$(CI_DIR)/$(1)_function
