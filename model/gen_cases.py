@@ -884,6 +884,88 @@ def case_step_spacing(rng):
     return case
 
 
+ROUNDING_WINDOW = 1 << 13
+
+
+def tile_record(ray, mesh, tile, axis, delta):
+    """Closest hit of a depth-0 ray with Kx (axis 0) or Ky (axis 1) moved by delta in one tile only."""
+    exact = M.Projection(ray)
+    moved = M.Projection(ray)
+    if axis == 0:
+        moved.kx_const += delta
+    else:
+        moved.ky_const += delta
+    points = {False: M.project_leaf(exact, 0, 0, mesh.disp[0]),
+              True: M.project_leaf(moved, 0, 0, mesh.disp[0])}
+    best = None
+    for m in range(64):
+        result = M.micro_test(*M.micro_corners(points[m // 4 == tile], m))
+        if result.hit and result.t <= ray.tmax and (best is None or (result.t, m) < best[:2]):
+            best = (result.t, m, result.b1, result.b2)
+    return best
+
+
+def rounding_residue(ray, mesh, m, axis):
+    """Residues modulo 2^22 of X or Y (before the shift) at the three corners of micro-triangle m."""
+    projection = M.Projection(ray)
+    grids = M.leaf_grid_points(0, 0)
+    residues = []
+    for k in M.MICRO_VERTICES[m]:
+        c = (grids[k][0] * M.GRID, grids[k][1] * M.GRID, mesh.disp[0][k] << ray.shift)
+        if axis == 0:
+            raw = (c[projection.kx] << 18) - ray.sx * c[projection.kz] + projection.kx_const
+        else:
+            raw = (c[projection.ky] << 18) - ray.sy * c[projection.kz] + projection.ky_const
+        residues.append(raw & ((1 << 22) - 1))
+    return residues, (projection.kx_const, projection.ky_const)[axis]
+
+
+def case_rounding(rng):
+    """Depth-0 hits, one per tile, axis and side, with a corner of the hit micro-triangle
+    less than 2^13 below (or above) a step of x or y and bit 13 of Kx or Ky clear (or set),
+    so that a wrong bit 13 of the constant moves that corner across the step."""
+    case = TopCase("rounding", 0x000020000000)
+    bases = fresh_bases(rng, set())
+    case.start_phase()
+    for tile in range(16):
+        for axis in (0, 1):
+            for below in (True, False):
+                while not rounding_ray(rng, case, bases, tile, axis, below):
+                    pass
+    case.close_phase()
+    return case
+
+
+def rounding_ray(rng, case, bases, tile, axis, below):
+    mesh = Mesh(rng, next(bases), 0, rng.randrange(6), rng.choice(("smooth", "random")))
+    m = 4 * tile + rng.randrange(4)
+    target = mesh.point(0, m, random_weights(rng))
+    ray = aimed_ray(rng, 0, mesh.base, 0, mesh.shift, target, 2, rng.uniform(500, 6000))
+    for _ in range(1, 2000):
+        residues, constant = rounding_residue(ray, mesh, m, axis)
+        near = any(r >= (1 << 22) - ROUNDING_WINDOW if below else r < ROUNDING_WINDOW
+                   for r in residues)
+        if near and bool(constant & ROUNDING_WINDOW) != below:
+            break
+        if axis == 0:
+            ray.sx += 1
+        else:
+            ray.sy += 1
+    else:
+        return False
+    case.add_mesh(mesh)
+    entry = case.evaluate(ray)
+    if entry.best is None or entry.best.micro != m:
+        return False
+    exact = tile_record(ray, mesh, tile, axis, 0)
+    if exact != (entry.best.t, m, entry.best.b1, entry.best.b2):
+        raise M.SpecificationFault("rounding: tile record differs from the closest hit")
+    if tile_record(ray, mesh, tile, axis, -ROUNDING_WINDOW if constant & ROUNDING_WINDOW
+                   else ROUNDING_WINDOW) == exact:
+        return False
+    return case.offer(entry)
+
+
 def main():
     rng = random.Random(20261219)
     words, hit_lines, quarter_hits, kinds = make_tile_vectors(rng)
@@ -898,7 +980,7 @@ def main():
         print(f"  {label}: {kinds[label]}")
 
     for build in (case_sustained, case_mixed, case_tmax_edge, case_two_bases, case_timeout,
-                  case_step_spacing):
+                  case_step_spacing, case_rounding):
         build(random.Random(f"{build.__name__}-20261219")).write()
 
 

@@ -904,6 +904,14 @@ module mti_tb;
     start(case_base[0], case_timeout);
     run_case();
     check_traffic_counters(0, 0);
+
+    // corners just off a step of x or y, at another base with a clear cache
+    load_case("rounding");
+    l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
+    program_config(case_base[0], case_timeout);
+    flush_cache();
+    run_case();
+    check_traffic_counters(0, 0);
   endtask
 
   task automatic test_steps();
@@ -951,6 +959,18 @@ module mti_tb;
     mask = '1;
     mask[STATUS_FETCHED] = 1'b0;
     return mask;
+  endfunction
+
+  // a depth-0 ray whose only leaf timed out
+  function automatic logic [95:0] leaf_lost(int index);
+    logic [95:0] record;
+    record = '0;
+    record[7:0] = case_expect[index][7:0];
+    record[52:33] = case_expect[index][52:33];
+    record[STATUS_TIMED_OUT] = 1'b1;
+    record[STATUS_FETCHED] = 1'b1;
+    record[95] = case_expect[index][95];
+    return record;
   endfunction
 
   // a hit proves that the ray popped its leaf
@@ -1143,6 +1163,7 @@ module mti_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     int stale;
+    int full_cycles;
     load_case("mixed");
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
     l1_latency_min = 10;
@@ -1150,14 +1171,22 @@ module mti_tb;
     start(case_base[0], case_timeout);
     run_phase(0);
 
-    // reset in mid-traffic
+    // reset in mid-traffic with every slot full: returns are held, so the deep rays stall at a
+    // leaf with their stacks as far down as their traversal took them
+    l1_hold = 1'b1;
     fork
       begin
         for (int i = phase_first[1]; i < phase_first[1] + phase_size[1] && !stop_offers; i++)
-          offer_ray(i, case_expect[i][95:0], '1, 50000, 1'b1);
+          if (case_rays[i][29:28] >= 2 && case_expect[i][8])
+            offer_ray(i, case_expect[i][95:0], '1, 50000, 1'b1);
+        if (!stop_offers) fail("bench: deep rays of the mixed case never filled every slot");
       end
       begin
-        while (rays_accepted < phase_first[1] + 40 || pending_count < 4 || l1_queue.size() == 0) @(negedge core_clk);
+        full_cycles = 0;
+        while (full_cycles < 400 || l1_queue.size() == 0) begin
+          @(negedge core_clk);
+          full_cycles = (ray_valid && !ray_ready_sampled) ? full_cycles + 1 : 0;
+        end
         #(0.29);
         core_rst_n = 1'b0;
         stop_offers = 1'b1;
@@ -1166,6 +1195,7 @@ module mti_tb;
     wait_core_cycles(4);
     if (!core_in_reset) fail("bench: core not seen in reset");
     flush_pending = 1'b1;
+    l1_hold = 1'b0;
     foreach (l1_queue[i]) begin
       l1_queue[i].due = core_cycle;
       l1_queue[i].bogus = 1'b1;
@@ -1202,7 +1232,8 @@ module mti_tb;
         release_cycle = core_cycle;
       end
     join
-    if (bogus_taken != stale) fail($sformatf("%0d of %0d stale returns taken before the first new ray", bogus_taken, stale));
+    while (bogus_taken < stale && fetches_accepted == 0) @(negedge core_clk);
+    if (bogus_taken != stale) fail($sformatf("%0d of %0d stale returns taken before the first new fetch request", bogus_taken, stale));
 
     // the rest after the reset, against a cold cache
     for (int i = 1; i < phase_size[0]; i++) begin
@@ -1216,6 +1247,10 @@ module mti_tb;
   task automatic test_fabric_reset();
     logic [31:0] value;
     int in_flight;
+    int kept;
+    int lost;
+    int requests_before;
+    logic [47:0] lost_address;
     load_case("mixed");
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
     start(case_base[0], 1000);
@@ -1243,6 +1278,41 @@ module mti_tb;
       end
     join
     check_traffic_counters(0, 0);
+
+    // the core kept its copy: a lost leaf still times out after 1000 cycles
+    kept = -1;
+    lost = -1;
+    for (int i = 0; i < ray_count && lost < 0; i++) begin
+      if (case_rays[i][29:28] != 0 || !case_expect[i][8]) continue;
+      for (int j = 0; j < ray_count && lost < 0; j++)
+        if (case_rays[j][29:28] == 0 && case_expect[j][8] && case_rays[j][9:8] == case_rays[i][9:8]
+            && case_rays[j][27:8] != case_rays[i][27:8]) begin
+          kept = i;
+          lost = j;
+        end
+    end
+    if (lost < 0) fail("mixed case has no two depth-0 hits on one cache index");
+    offer_ray(kept, case_expect[kept][95:0], fetched_unknown());
+    wait_results();
+    lost_address = case_base[0] + {case_rays[lost][27:8], 12'b0};
+    l1_withheld[longint'(lost_address)] = 1'b1;
+    requests_before = withheld_requests;
+    offer_ray(lost, leaf_lost(lost), '1);
+    wait_results();
+    if (withheld_requests != requests_before + 1)
+      fail($sformatf("%0d requests for the withheld leaf, expected one", withheld_requests - requests_before));
+    else if (result_cycle[lost] - withheld_request_cycle[$] < 1000
+             || result_cycle[lost] - withheld_request_cycle[$] > 1040)
+      fail($sformatf("withheld leaf timed out %0d cycles after its request, TIMEOUT was 1000 before the fabric reset",
+        result_cycle[lost] - withheld_request_cycle[$]));
+    l1_withheld.delete(longint'(lost_address));
+
+    // a TIMEOUT write carries the reset base without a commit, so the cache stays
+    ahb_write(ADDR_TIMEOUT, 1000);
+    wait_config_done();
+    offer_ray(kept, with_fetched(kept, 1'b0), '1);
+    wait_results();
+    check_traffic_counters(0, 1);
 
     // the fabric registers can still load the core
     program_config(case_base[0], case_timeout);
