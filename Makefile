@@ -140,4 +140,5 @@ ci-place: $(BUILD)/mti_tile/4_scan.odb
 	$(call layout,mti_tile,$(FLOW_DIR)/place.tcl,5_1_global_place,FLOW_STOP=global_place FLOW_CHECKS=fatal)
 .PHONY: ci-place
 
+include flow/backend.mk
 -include ci.mk

@@ -22,3 +22,6 @@ scan_en_annex,mti_top,placement,-77.9,-4179.2,+5.8,0.10,,13904.6,99684,top_broad
 tile_budget,mti_top,placement,-47.6,-2695.5,+5.2,0.10,,13729.0,97671,top_rework.rst
 rework_old_flow,mti_top,placement,-115.9,-3025.1,+3.0,0.10,,11670.8,82817,top_rework.rst
 rework,mti_top,placement,-12.2,-78.5,+5.9,0.10,,12069.0,85277,top_rework.rst
+route_budget_400,mti_tile,route,+31.0,0.0,+9.7,0,0,4312.6,30452,tile_route.rst
+route_budget_650,mti_tile,route,+3.8,0.0,+10.5,0,0,4320.6,30500,tile_route.rst
+route_margins,mti_tile,sign-off,+28.7,0.0,+8.9,0,0,4335.7,30743,tile_route.rst
