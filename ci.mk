@@ -35,7 +35,9 @@ ci-place-mti_tile: ci-place
 	@test -s $(CI_PLACED)
 	@touch $(CI_DIR)/place-mti_tile.passed
 
-ci-equiv-mti_tile: ci-place-mti_tile ci-eqcheck
+# the equivalence job reads the netlist that the placement step writes, so it starts only after it
+ci-equiv-mti_tile: ci-place-mti_tile
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ci-eqcheck
 	@touch $(CI_DIR)/equiv-mti_tile.passed
 
 # constraints and taps before routing: the placed tile, the synthesized top
