@@ -5,7 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_DIR ?= rtl
 BUILD ?= build
 FLOW_DIR := flow
-BLOCK_VIEW_DIR := $(BUILD)/mti_tile/views
+# the top is laid out on the routed tile's views; the placed tile's views serve an early start
+BLOCK_VIEW_DIR := $(BUILD)/mti_tile/final_views
+PLACED_VIEW_DIR := $(BUILD)/mti_tile/views
 
 # CI checks out without the build link, so make the folder here
 $(shell test -e $(BUILD) || mkdir -p $(BUILD))
@@ -115,12 +117,12 @@ ABSTRACT_CORNERS := ss tt ff
 $(BUILD)/mti_tile/views.hash: $(BUILD)/mti_tile/5_place.odb $(FLOW_DIR)/abstract.tcl $(FLOW_COMMON) $(FLOW_DIR)/mti_tile.cfg.tcl $(SDC_mti_tile) FORCE
 	@$(call update_hash,$(TOOL_VERSIONS),$(filter-out FORCE,$^))
 
-$(BLOCK_VIEW_DIR)/mti_tile_%.lib: $(BUILD)/mti_tile/views.hash
-	$(call layout,mti_tile,$(FLOW_DIR)/abstract.tcl,abstract_$*,CORNER=$*)
+$(PLACED_VIEW_DIR)/mti_tile_%.lib: $(BUILD)/mti_tile/views.hash
+	$(call layout,mti_tile,$(FLOW_DIR)/abstract.tcl,abstract_$*,CORNER=$* BLOCK_VIEW_DIR=$(PLACED_VIEW_DIR))
 
-$(BLOCK_VIEW_DIR)/mti_tile.lef: $(BLOCK_VIEW_DIR)/mti_tile_ss.lib
+$(PLACED_VIEW_DIR)/mti_tile.lef: $(PLACED_VIEW_DIR)/mti_tile_ss.lib
 
-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(BLOCK_VIEW_DIR)/mti_tile_$(corner).lib)
+abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(PLACED_VIEW_DIR)/mti_tile_$(corner).lib)
 .PHONY: abstract
 
 # pictures of the placed levels, drawn at 1.5 times their width so that single cells show, then reduced
@@ -141,4 +143,5 @@ ci-place: $(BUILD)/mti_tile/4_scan.odb
 .PHONY: ci-place
 
 include flow/backend.mk
+include flow/top_backend.mk
 -include ci.mk

@@ -2,7 +2,7 @@ set level $::env(LEVEL)
 set def_file $::env(DEF)
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
-set view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) : "build/mti_tile/views"}]
+set view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) : "build/mti_tile/final_views"}]
 set scan_state [expr {[info exists ::env(SCAN)] ? $::env(SCAN) : "stitched"}]
 
 # floorplan and scan targets of the requirements

@@ -25,3 +25,10 @@ rework,mti_top,placement,-12.2,-78.5,+5.9,0.10,,12069.0,85277,top_rework.rst
 route_budget_400,mti_tile,route,+31.0,0.0,+9.7,0,0,4312.6,30452,tile_route.rst
 route_budget_650,mti_tile,route,+3.8,0.0,+10.5,0,0,4320.6,30500,tile_route.rst
 route_margins,mti_tile,sign-off,+28.7,0.0,+8.9,0,0,4335.7,30743,tile_route.rst
+single_call,mti_top,clock tree,-324.2,-181114.5,-314.0,,,12739.7,97042,top_clock.rst
+gate_copies,mti_top,clock tree,-92.9,-3016.2,+2.7,,,11632.9,82879,top_clock.rst
+balanced_old,mti_top,clock tree,-127.4,-7332.2,+1.9,,,11572.6,82449,top_clock.rst
+routed_views,mti_top,placement,-37.3,-86.2,+5.8,,,12292.5,87398,top_clock.rst
+routed_views,mti_top,clock tree,-86.0,-5707.4,+2.6,,,12032.1,86542,top_clock.rst
+spread_srams,mti_top,clock tree,-86.8,-5387.6,+2.6,,,11980.1,86158,top_clock.rst
+routed_views,mti_top,global route,-425.0,,-32.2,4932,,12032.1,86542,top_clock.rst

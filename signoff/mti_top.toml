@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mti_top/synth.v"
-def = "build/mti_top/6_final.def"
-gds = "build/mti_top/6_final.gds"
+def = "build/mti_top/9_final.def"
+gds = "build/mti_top/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -16,9 +16,9 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "mti_tile"
-lef = "build/mti_tile/views/mti_tile.lef"
-gds = "build/mti_tile/6_final.gds"
-lib = { slow = "build/mti_tile/views/mti_tile_ss.lib", typical = "build/mti_tile/views/mti_tile_tt.lib", fast = "build/mti_tile/views/mti_tile_ff.lib" }
+lef = "build/mti_tile/final_views/mti_tile.lef"
+gds = "build/mti_tile/9_final.gds"
+lib = { slow = "build/mti_tile/final_views/mti_tile_ss.lib", typical = "build/mti_tile/final_views/mti_tile_tt.lib", fast = "build/mti_tile/final_views/mti_tile_ff.lib" }
 
 [[mode]]
 name = "func"

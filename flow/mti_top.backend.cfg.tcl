@@ -1,0 +1,41 @@
+# the top also reads its SRAMs and the tile at every corner. the SRAMs have a typical view only, which
+# stands for each corner under the derate of the constraints.
+rename read_corner_libraries read_cell_corner_libraries
+proc read_corner_libraries {corners} {
+  read_cell_corner_libraries $corners
+  foreach corner $corners {
+    foreach macro $::macro_masters {
+      read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib
+    }
+    foreach block $::block_masters {
+      read_liberty -corner $corner $::env(BLOCK_VIEW_DIR)/${block}_$corner.lib
+    }
+  }
+}
+
+# clock trunk and h-tree
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
+set trunk_spacing 130.0
+
+# trees below the taps
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_sink_cluster 24
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_stage_delay 28.0
+
+# repair behind the tree
+set corners {ss ff}
+set tree_setup_margin 10
+set tree_hold_margin 10
+
+# routing
+set layer_adjustment 0.20
+set route_setup_margin 5
+set route_hold_margin 8
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# final reports
+set final_corners {ss tt ff}

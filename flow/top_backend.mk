@@ -1,0 +1,32 @@
+# clock tree and routing of the top, on the routed tile's views
+TOP_TILE_VIEWS ?= $(BUILD)/mti_tile/final_views
+TOP_VIEW_FILES = $(TOP_TILE_VIEWS)/mti_tile.lef $(foreach corner,ss ff,$(TOP_TILE_VIEWS)/mti_tile_$(corner).lib)
+TOP_BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/mti_top.cfg.tcl $(FLOW_DIR)/mti_top.backend.cfg.tcl $(SDC_mti_top)
+TOP_LAYOUT_SETTINGS = BLOCK_VIEW_DIR=$(TOP_TILE_VIEWS)
+
+$(BUILD)/mti_top/6_cts.hash: $(BUILD)/mti_top/5_place.odb $(FLOW_DIR)/clock_top.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
+
+$(BUILD)/mti_top/6_cts.odb: $(BUILD)/mti_top/6_cts.hash
+	$(call layout,mti_top,$(FLOW_DIR)/clock_top.tcl,6_cts,$(TOP_LAYOUT_SETTINGS))
+
+$(BUILD)/mti_top/7_global_route.hash: $(BUILD)/mti_top/6_cts.odb $(FLOW_DIR)/global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
+
+$(BUILD)/mti_top/7_global_route.odb: $(BUILD)/mti_top/7_global_route.hash
+	$(call layout,mti_top,$(FLOW_DIR)/global_route.tcl,7_global_route,$(TOP_LAYOUT_SETTINGS))
+
+$(BUILD)/mti_top/8_route.hash: $(BUILD)/mti_top/7_global_route.odb $(FLOW_DIR)/route.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
+
+$(BUILD)/mti_top/8_route.odb: $(BUILD)/mti_top/8_route.hash
+	$(call layout,mti_top,$(FLOW_DIR)/route.tcl,8_route,$(TOP_LAYOUT_SETTINGS))
+
+# insertion delay and skew of a stage at both corners, tiles included
+$(BUILD)/mti_top/%_insertion.rpt: $(BUILD)/mti_top/%.odb $(FLOW_DIR)/clock_report.tcl
+	$(call layout,mti_top,$(FLOW_DIR)/clock_report.tcl,$*_insertion,$(TOP_LAYOUT_SETTINGS) STAGE=$*)
+
+cts-mti_top: $(BUILD)/mti_top/6_cts.odb $(BUILD)/mti_top/6_cts_insertion.rpt
+global-route-mti_top: $(BUILD)/mti_top/7_global_route.odb $(BUILD)/mti_top/7_global_route_insertion.rpt
+route-mti_top: $(BUILD)/mti_top/8_route.odb $(BUILD)/mti_top/8_route_insertion.rpt
+.PHONY: cts-mti_top global-route-mti_top route-mti_top
