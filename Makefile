@@ -145,3 +145,15 @@ ci-place: $(BUILD)/mti_tile/4_scan.odb
 include flow/backend.mk
 include flow/top_backend.mk
 -include ci.mk
+
+# every level from a clean checkout to GDS, then the sign-off command on each and the project's own checks.
+# a level whose stages are missing fails here, which is the honest state until its layout exists.
+signoff-mti_tile: final-mti_tile final-abstract
+	signoff run signoff/mti_tile.toml -j $(THREADS) --out $(BUILD)/signoff/mti_tile
+
+signoff-mti_top: signoff-mti_tile final-mti_top
+	signoff run signoff/mti_top.toml -j $(THREADS) --out $(BUILD)/signoff/mti_top
+
+signoff: signoff-mti_tile signoff-mti_top
+	$(MAKE) -k checks
+.PHONY: signoff signoff-mti_tile signoff-mti_top
