@@ -91,7 +91,7 @@ test named in the last column is a run of the top testbench unless the row says 
        ``fabric_rst_n`` is used without a synchronizer. A clock gate that serves a register
        with a reset has its enable forced on by that reset.
      - ``core_reset``, ``fabric_reset`` (transfers across the assertion and in the first cycle
-       after the release), four-state reset simulation (not yet written, open)
+       after the release), four-state reset check of the RTL and the synthesized top
    * - DR-9
      - medium
      - A 74 um tile at 58% gives 0.122 um2 a cell. Once 3,500 scan flops take their 0.36 um2,
@@ -106,8 +106,10 @@ test named in the last column is a run of the top testbench unless the row says 
        the band, 760 um or 318 to 385 ps at SS, which left 130 to 250 ps for a tile tree that
        needs about 190 ps.
      - Row 3 is tapped where the trunk crosses the channel between rows 2 and 3, the trunk
-       runs on M7 with low-Vt buffers, and a tile's own latency is held to 180 ps.
-     - insertion-delay script (not yet written, open)
+       runs on the upper clock layers with SLVT buffers, and a tile's own latency is held to
+       180 ps.
+     - insertion report of the top's clock tree (placement estimates), clock latency check
+       of the flat design (open until the top is routed)
    * - DR-11
      - high
      - The wait counter of a miss was not stopped by its return. With TIMEOUT = 20 and a
@@ -190,7 +192,8 @@ test named in the last column is a run of the top testbench unless the row says 
      - The top budget is derived for the longest tree path, about 770 um in the present
        floorplan, with the band spine rooted at the band's centre. The margin at the slow end
        is about 23 ps.
-     - insertion-delay script (not yet written, open)
+     - insertion report of the top's clock tree (placement estimates), clock latency check
+       of the flat design (open until the top is routed)
    * - DR-21
      - low
      - The snapshot registers clear with a core reset without any acknowledge, so a counter
@@ -248,6 +251,55 @@ test named in the last column is a run of the top testbench unless the row says 
        captures these inputs through its 16-to-1 select alone. The alternative, a copy of
        the repeater registers for each group of four tiles, costs about 894 um2, 7% of the
        placed top.
-     - placement of the tile against its constraints, flat timing of the macro (not yet
-       run, open). The top's flow times these inputs against the tile's model, and in the
-       reworked top they arrived up to 772.5 ps after the clock.
+     - placement and sign-off of the tile against its constraints, flat timing of the macro
+       (open until the top is routed). The top's flow times these inputs against the tile's
+       model, and in the reworked top they arrived up to 772.5 ps after the clock.
+   * - DR-27
+     - high
+     - The top was placed on the abstract of the placed tile. Routing the tile moved its pins
+       (1,119 lines of the abstract differ, only ``core_clk`` stays in the middle of the north
+       edge), so the top's wires would have met pins that the routed tile no longer has.
+     - The top is laid out on the views of the routed tile and was placed again on them. The
+       placed tile's views serve only an early start of the top.
+     - the top's sign-off checks of the tile's LEF against its layout and of its pins against
+       its Liberty model (open until the top is routed)
+   * - DR-28
+     - medium
+     - A clock gate is clocked ahead of its registers by the delay of its gated tree, so its
+       enable path loses that delay from the cycle. At SS a gate's clock arrives at 309.65 ps
+       and a register that feeds its enable at 543.54 ps, and the path from
+       ``fetch_ret_valid`` into a column gate of the decoder's level 2 missed setup by
+       127.4 ps in one run of the tree.
+     - Not fixed. The gate copies of DR-30 shorten the gated trees, but enable paths still end
+       among the worst paths after the tree.
+     - setup of the top after its clock tree (open)
+   * - DR-29
+     - high
+     - With all clock trees built in one call, each gated tree was balanced as if its gate
+       sat at the tap, and the tap trees then placed the gates beside the registers. Every
+       gated register came one gated tree (120 to 280 ps) late, and hold fell to -314.0 ps.
+     - The trees behind the clock gates are built first, so the tap trees count the gates'
+       insertion.
+     - insertion report of the top's clock tree
+   * - DR-30
+     - medium
+     - One clock gate served the 849 capture registers of the hit tree, spread over the whole
+       die, with a gated tree of 260 ps.
+     - Each clock gate whose registers lie under more than one drop of the spine is copied
+       into each of those drops, with the same enables.
+     - insertion report of the top's clock tree. The copies are not yet proved equal to the
+       RTL (open).
+   * - DR-31
+     - medium
+     - The four record files had their clock pins on one leaf net, which came 160 ps after
+       the registers, 686 ps after the pin at SS, beyond the insertion limit.
+     - Each SRAM and record file clock pin is hung on a leaf net of its own, that of the
+       nearest free-running register.
+     - insertion report of the top's clock tree
+   * - DR-32
+     - high
+     - The first global route of the top overflowed at the band's south edge above the
+       broadcast repeater registers, where up to 169% of what detailed routing can fill was
+       asked for.
+     - Not fixed. The top's global route is being reworked.
+     - global route of the top (open)

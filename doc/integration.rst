@@ -17,32 +17,36 @@ grid and clock plan are derived in the design specification.
 Hand-off views
 --------------
 
-The Makefile builds the macro through placement today. Routing, the clock tree and the macro's
-own views come in the next milestone, so only the constraints can be handed off now.
+The macro's own views come from its routed top, which does not exist yet, so only the
+constraints can be handed off today. The tile, which the macro holds sixteen times, is routed
+and has every view, written the way the macro's will be. The top is laid out on the tile's
+routed views.
 
-============ ================================================ ==========================================
-view         contents                                         state
-============ ================================================ ==========================================
-GDS          merged layout of the top and its 16 tiles        not built yet
-LEF          abstract with pins, obstructions and the         not built yet
-             supply pins on M9
-Liberty      timing model at SS (0.63 V, 100 C), TT           not built yet
-             (0.70 V, 25 C) and FF (0.77 V, 0 C)
-netlist      routed netlist of the top with tiles as blocks   not built yet (``make synth-mti_top``
-                                                              writes build/mti_top/synth.v, the
-                                                              synthesized netlist before scan and
-                                                              placement)
-SPEF         parasitics of the routed top                     not built yet
-SDC          constraints of both modes                        built: constraints/mti_top.sdc with
-                                                              constraints/mti_top_func.sdc or
-                                                              constraints/mti_top_shift.sdc
-============ ================================================ ==========================================
+============ ========================================== ==================================== ===============
+view         contents                                   mti_tile                             mti_top (macro)
+============ ========================================== ==================================== ===============
+GDS          merged layout, the macro's with its 16     built: 9_final.gds                   not built
+             tiles
+LEF          abstract with pins and obstructions, the   built: final_views/mti_tile.lef      not built
+             macro's with its supply pins on M9
+Liberty      timing model at SS (0.63 V, 100 C), TT     built: final_views/mti_tile_ss.lib,  not built
+             (0.70 V, 25 C) and FF (0.77 V, 0 C)        mti_tile_tt.lib and mti_tile_ff.lib
+netlist      routed netlist, the macro's with its       built: 9_final.v                     not built
+             tiles as blocks
+SPEF         parasitics of the routed layout            built: 9_final.spef                  not built
+SDC          constraints of both modes                  built                                built
+============ ========================================== ==================================== ===============
 
-The tile's views are already written the way the macro's will be. ``make abstract`` writes
-build/mti_tile/views/mti_tile.lef and mti_tile_ss.lib, mti_tile_tt.lib and mti_tile_ff.lib from
-the placed tile, for use by the top only. Each Liberty model of the macro must give every
-port's setup and hold and the clock latency within 10 ps of the routed macro's own timing at
-its corner, and a script will check this when the models exist.
+The tile's files lie in build/mti_tile/ and are written by ``make final-mti_tile`` and
+``make final-abstract``. Each Liberty view is written from the routed database with its
+extracted parasitics, in a session of its own. The macro's constraints are
+constraints/mti_top.sdc with constraints/mti_top_func.sdc or constraints/mti_top_shift.sdc.
+``make synth-mti_top`` writes the synthesized netlist of the top (build/mti_top/synth.v),
+before scan and placement, for early use only.
+
+Each Liberty model must give every port's setup and hold and the clock latency within 10 ps
+of the routed block's own timing at its corner. The tile's models exist, but no script checks
+this yet.
 
 Outline and pins
 ----------------
@@ -101,7 +105,9 @@ SRAM loads   2.0 mW per 256x64 SRAM (nine) and 0.6 mW per 32x46 record file (fou
 
 The macro's share of the IR drop starts at its M9 pins, so the chip grid's own drop up to
 those pins comes on top of it. The chip's M9 and higher grid must meet the M9 straps at
-their 21.6 um pitch. The macro's total power has not been analysed yet.
+their 21.6 um pitch. The routed tile's power and static drop have been measured (design
+specification, Power grid). The macro's total power and the top's drop have not, because the
+top is not routed yet.
 
 Clocks
 ------
@@ -111,7 +117,8 @@ macro's clock trunk starts. The insertion delay from this pin to every flop, til
 must not exceed 595 ps at SS and at FF, with at most 100 ps of skew. The macro's tree takes
 the whole budget, 180 ps of it inside each tile, and its latency will be stated in the
 Liberty models. The chip's tree delivers ``core_clk`` at the pin through a leaf buffer of BUFx8
-size or less, and must be balanced against that latency.
+size or less, and must be balanced against that latency. On placement estimates the present
+tree meets the insertion limit but not the skew limit (design specification, Clocking).
 
 ``fabric_clk`` enters on the south edge under the annex, driven the same way. It is
 asynchronous to ``core_clk`` and has no insertion limit.
@@ -204,14 +211,18 @@ netlist. The longest chain of the present placement is given in the design speci
 Open items
 ----------
 
-* Routing, the clock tree and every hand-off view except the SDC are not built yet.
-* The placed top still misses setup by a few picoseconds at ideal clocks (design
-  specification, Floorplan).
+* The top has a clock tree but no clean global route, so none of the macro's views except the
+  SDC is built, and the macro has no sign-off run (design specification, Routing and
+  sign-off).
+* After its clock tree the top misses setup on placement estimates, and the spread of its
+  register clock arrivals exceeds the skew limit (design specification, Clocking).
 * The top's own cells exceed the requirements' estimate, and the macro exceeds the
   requirements' total (the size table at the head of the design specification).
-* Insertion delay, skew, static IR drop and the correlation of the Liberty models are not
-  checked yet. Every timing figure of these notes rests on ideal clocks and on the SRAMs'
-  typical-only models, so it is an estimate.
+* Flat timing of the macro, the top's static IR drop and the correlation of the Liberty models
+  are not checked yet. Every timing figure of the top rests on placement estimates and on the
+  SRAMs' typical-only models.
+* The tile's parasitics leave 6,396 loads of 794 nets without a resistive path to their
+  drivers, so those nets are timed on their lumped capacitance.
 * The L1 latency rule of the interface specification is derived from the RTL and not yet
   covered by a testbench run.
 * The flow constraints take the mean clock arrival from a procedure of the sign-off tools.

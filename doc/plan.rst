@@ -838,21 +838,25 @@ Floorplan
 The figures in this section come from the latest placements of both levels (run records
 *Tile placement with hold repair* and *Top placement of the reworked top*). The flow computes
 every size from the synthesized netlist and finds macros and ports by query, so the figures
-move with the RTL. The clock tree has not been built, so every timing figure below rests on
-ideal clocks, and the SRAM timing on their typical-only models. Those figures are estimates.
+move with the RTL. Every timing figure below is taken at placement with ideal clocks and the
+SRAMs' typical-only models, so it is an estimate. The figures after the clock trees and
+routing are given in Clocking and in Routing and sign-off.
 
-======== ========= ========== ========= ========== ============
-level    WNS (ps)  TNS (ps)   hold (ps) cells      area (um2)
-======== ========= ========== ========= ========== ============
-mti_tile +8.8      0.0        +16.0     29,142     4,182.6
-mti_top  -12.2     -78.5      +5.9      85,277     12,069.0
-======== ========= ========== ========= ========== ============
+======================= ========= ========== ========= ========== ============
+placement               WNS (ps)  TNS (ps)   hold (ps) cells      area (um2)
+======================= ========= ========== ========= ========== ============
+mti_tile                +8.8      0.0        +16.0     29,142     4,182.6
+mti_top                 -12.2     -78.5      +5.9      85,277     12,069.0
+mti_top, routed tile    -37.3     -86.2      +5.8      87,398     12,292.5
+======================= ========= ========== ========= ========== ============
 
-Hold is repaired after setup at placement with a margin of 5 ps at both levels, and will be
-repaired again behind the clock tree. The top's worst path runs from the configured TIMEOUT
-through the miss compare into a ray's count of leaves in flight, 24 cells deep. Placements of
-one netlist have moved by 50 to 60 ps at single units, so the top's figure is not a stable
-margin.
+Hold is repaired after setup at placement with a margin of 5 ps at both levels, and again
+behind the clock tree. The top's worst path runs from the configured TIMEOUT through the miss
+compare into a ray's count of leaves in flight, 24 cells deep. Placements of one netlist have
+moved by 50 to 60 ps at single units, so the top's figure is not a stable margin. The last
+row is the top placed again on the views of the routed tile, whose pins differ from those of
+the placed tile (design review, DR-27). It is the placement under the top's clock tree (run
+record *Top clock tree and global route*, run ``routed_views``).
 
 Tile outline
 ~~~~~~~~~~~~
@@ -1006,11 +1010,11 @@ Clocking
 
 ``core_clk`` enters on the south edge 1 um west of the keep-out (x = 548.808 um). The root
 buffer sits in the annex. The trunk runs west in the annex to the channel between columns 4
-and 5 (x = 379.6 um) and climbs it on M7 with low-Vt buffers. Where it crosses the channel
-between rows 2 and 3 a branch feeds row 3 along that channel, because the tiles of row 3 have
-their clock pins on their north edges. In the band the trunk feeds a spine rooted at the
-band's centre (x = 284.9 um), with one drop per tile column that serves the row 1 tile, the
-row 2 tile and the band flops of that column.
+and 5 (x = 379.6 um) and climbs it. Where it crosses the channel between rows 2 and 3 a
+branch feeds row 3 along that channel, because the tiles of row 3 have their clock pins on
+their north edges. In the band the trunk feeds a spine rooted at the band's centre
+(x = 284.9 um), with one drop per tile column that serves the row 1 tile, the row 2 tile and
+the band flops of that column.
 
 ========================================= ============= ======================================
 path                                      length        segments (um)
@@ -1037,9 +1041,125 @@ between the clock pins of the 16 tiles         30 ps
 top flops against the tile flops               30 ps
 ============================================== ======
 
-These figures are estimates until the clock tree is built. ``fabric_clk`` enters on the south
-edge under the annex and has a small tree of its own there. It has no insertion limit, but
-the tree is kept short to meet the 1.0 ns AHB-Lite budgets.
+``fabric_clk`` enters on the south edge under the annex and has a small tree of its own
+there. It has no insertion limit, but the tree is kept short to meet the 1.0 ns AHB-Lite
+budgets.
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built by the tree builder from SLVT buffers (BUFx4, BUFx8 and BUFx12f,
+with a BUFx16f at the root), with at most 24 registers a leaf and a skew target of 30 ps. It
+is routed on M4 and M5. While the tree is built its wires are estimated on M5, because the
+platform's clock resistance of 51 ohm per um would overstate the insertion delay. The
+constraints are then read again with the tree marked as built, so the port budgets count from
+the registers' mean arrival.
+
+The figures below are from the routed tile with its extracted parasitics and the 5% derates.
+The flow's figures come from run ``route_margins`` and the others from the tile's sign-off
+(run record *Tile clock tree, routing and first sign-off*).
+
+============================================ ============ ============ ============
+figure                                       SS           TT           FF
+============================================ ============ ============ ============
+register clock arrival, flow (ps)            111 to 141   85 to 108    71 to 91
+mean register clock arrival, sign-off (ps)   124.8
+register clock skew, sign-off (ps)           9.2
+clock slew, sign-off (ps)                                 26.1
+============================================ ============ ============ ============
+
+The tree stays within the tile's shares of insertion delay and skew at every corner.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The trunk, the row 3 branch and the band spine are placed by the flow itself
+(``flow/clock_top.tcl``), from the positions of the tiles, the macros and the pin. They use
+BUFx16f SLVT cells about 130 um apart. Their nets are left to the router within the clock
+layers (M4 to M7), because no standard command holds a net to M7. Each column drop ends in
+two taps. The tree builder builds the tree of the column's top registers on one of them. The
+other drives the two tiles of the column directly, with no tree below it, because a tile's
+registers are clocked one tile insertion after its pin. That insertion is taken from the
+tile's timing view as the mean of its shortest and longest clock path (115 ps at SS), and the
+register trees below the first taps take about as long.
+
+The trees behind the 58 clock gates and the ``fabric_clk`` tree are built first, so the tap
+trees count the gates' insertion. A gate whose registers lie under more than one drop is
+copied into each of those drops with the same enable (102 copies). Every tap that comes early
+is then padded with BUFx4 delay buffers, until its registers or its tiles' registers arrive
+with those of the latest tap (55 buffers). The SRAM and record file clock pins stay off the
+tree while it is built, and each is then hung on its own leaf net, that of the nearest
+free-running register.
+
+The figures below are placement estimates with the clock wires priced on M5 and the 5%
+derates, the early arrival on the left of each range and the late on the right (run record
+*Top clock tree and global route*, run ``spread_srams``).
+
+====== ================= ================= ================= ===========
+corner top registers     tile clock pins   tile registers    spread over
+       (ps)              (ps)              (ps)              all (ps)
+====== ================= ================= ================= ===========
+SS     434.4 to 554.9    348.5 to 414.7    455.3 to 538.1    120.5
+FF     287.8 to 396.9    250.9 to 301.0    321.4 to 383.5    109.1
+====== ================= ================= ================= ===========
+
+Every register, tiles included, is clocked within 595 ps at both corners, and the tile clock
+pins stay within the share left to the top. The spread over all registers exceeds the skew
+allowed. About 50 ps of it comes from the early and late derates over some 500 ps of clock
+path, which the skew allocation above does not count. A clock gate is clocked ahead of its
+registers by its gated tree, so its enable path loses that delay from the cycle (design
+review, DR-28). The top's timing after the tree is given in Routing and sign-off.
+
+Routing and sign-off
+--------------------
+
+The tile's signals are routed on M2 to M5 and its clock on M4 and M5. Fill and decap cells
+go into every row before detailed routing, so the router sees them. The global route takes a
+capacity adjustment of 20%, because 25% left 5 tracks of overflow at the middle of the north
+edge, where the clock pin meets the densest row of input pins. The tile was synthesized and
+placed again against its present input budget (Constraints), and setup is repaired behind the
+tree and on the global routes with margins of 20 ps. The GDS is merged by KLayout from the
+kit's cell GDS, without timestamps, so the same DEF always gives the same file. The timing
+views at SS, TT and FF are written from the routed database with its extracted parasitics,
+each corner in a session of its own.
+
+The whole sign-off of ``mti_tile`` passes on the routed tile (run record *Tile clock tree,
+routing and first sign-off*).
+
+======================================== ==============
+figure                                   value
+======================================== ==============
+setup slack at SS (ps)                   +31.5
+setup slack at TT (ps)                   +113.2
+hold slack at FF (ps)                    +9.8
+hold slack at SS (ps)                    +26.5
+global route overflow                    0
+router violations                        0
+cell area (um2)                          4,335.7
+wire length (um)                         131,480
+======================================== ==============
+
+The flow's own slacks on the extracted wires lie within 3 ps of the sign-off's. The sign-off's
+DRC deck ran on 36 of the tile's 81 windows of 10 um, and the other 45 were not checked. No
+run was made with another placement seed.
+
+The top has a clock tree but no routed layout (run record *Top clock tree and global route*).
+After the tree its worst paths end at the traversal's stage 4 products, at the tiles'
+``scan_en`` and at clock gate enables. The first global route ran on M2 to M7 with an
+adjustment of 20%, on the earlier tree of run ``routed_views``. It overflowed at the band's
+south edge above the broadcast repeater registers (design review, DR-32), and its repair was
+stopped unfinished.
+
+============================== ============ ============ ============ ==========
+top run                        WNS (ps)     TNS (ps)     hold (ps)    overflow
+============================== ============ ============ ============ ==========
+clock tree, placement          -86.8        -5,387.6     +2.6
+estimates (``spread_srams``)
+first global route, before     -425.0                    -32.2        4,932
+repair (``routed_views``)
+============================== ============ ============ ============ ==========
+
+The top therefore has no detailed route, parasitics, GDS, timing views or sign-off run yet.
 
 Power grid
 ----------
@@ -1077,14 +1197,26 @@ J x 0.54 um x 27.9 ohm/um x p^2 / 8 at a current density J, which is 1.05 mV at 
 with p = 2.16 um. An M5 strap of 0.12 um (3.86 ohm per um) collects 2.16 um of width between
 the points where the top's M6 straps of its net land on it, 5.4 um apart, and drops 3.15 mV
 alone at 104 uA/um2. Rails and straps together reach the tile's 3.15 mV at about 80 uA/um2,
-or about 350 mW per tile (a hand estimate). The tile's power comes from the activity of the
-sustained workload on the netlist, which has not been analysed yet, and it must lie below
-that figure.
+or about 350 mW per tile (a hand estimate).
+
+The sign-off measures the routed tile's power on its final netlist with extracted parasitics,
+at the typical corner, with the activity of the tile testbench's ``stream`` run. The static
+drop is then analysed at that power.
+
+=================================== ============
+figure                              routed tile
+=================================== ============
+power                               13.8 mW
+static drop on each supply net      0.10%
+=================================== ============
+
+Both lie far inside the hand estimate and the tile's share of the drop. Sixteen tiles draw
+about 221 mW, which the top's grid carries to the tile straps.
 
 The densest load at the top is the SRAM row in the band centre, 28.6 mA in about 220 x 42 um.
 The M8 and M9 pitch is the same over the band as over the tiles, and the top's 15.75 mV is
-checked by the static IR analysis of the sign-off with the macro figures above, which has not
-been run yet.
+checked by the static IR analysis of the sign-off with the macro and tile figures above. It
+has not been run, because the top is not routed yet.
 
 Verification
 ------------
@@ -1107,11 +1239,23 @@ no leaf, with s1 and s2 node steps, differ in result latency by exactly 6 (s2 - 
 All eleven runs pass on the present RTL, in Verilator and in the simulator, with
 ``tests_per_cycle`` at 16.26 and ``leaf_update_cycles_max`` at 25.
 
-The sign-off mutant check runs the tile testbench on 30 mutants drawn over all modules and 20
-in control logic. It catches 28 and 19 of them, with every line and branch covered, after
-directed vectors were added for the leading one of abs(det) from bit 24 to bit 30, for zero
-edge functions on horizontal edges and for det = -1. The three survivors change no output
-(run record *Tile mutants*).
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
+must catch 26 and 14 of them. At the top the draw includes the tiles, and every mutant runs
+all eleven runs of the top testbench.
+
+========= =============== ================ ========== =================
+level     caught, all     caught, control  survivors  run record
+========= =============== ================ ========== =================
+mti_tile  28 of 30        19 of 20         3          *Tile mutants*
+mti_top   29 of 30        16 of 20         5          *Top mutants*
+========= =============== ================ ========== =================
+
+The check does not prove any survivor unused within its limits, so each stays listed, and its
+reason is given below and in its run record.
+
+At the tile every line and branch is covered. Directed vectors were added for the leading one
+of abs(det) from bit 24 to bit 30, for zero edge functions on horizontal edges and for
+det = -1. The three survivors change no output.
 
 ======================================== ===================================================
 survivor                                 why no output changes
@@ -1126,3 +1270,41 @@ inverted                                 that passes the inside test abs(V) <= a
                                          and their e.x, which sum to zero, all negative. The
                                          inside test fails without the flag.
 ======================================== ===================================================
+
+At the top, the first run left nine survivors. Four of them led to new checks in the bench: a
+``rounding`` case in the ``tmax`` run that moves a vertex within 2^13 of a step of y, a drain
+to idle and a TIMEOUT write after the fabric reset in ``fabric_reset``, and a core reset with
+deep rays stalled in mid-traversal in ``core_reset``. The five survivors change no port
+behaviour.
+
+======================================== ===================================================
+survivor                                 why no port behaviour changes
+======================================== ===================================================
+4, a det alignment term of tile 11       The term is gated by a leading one of abs(det) at bit
+inverted                                 32, which never occurs (tile survivor ``leading[32]``
+                                         above).
+106 and 109, a constant bit of the       They change a stack entry at accept that a push
+stack entry's path at accept inverted    writes before it is read. Entry 0 at accept belongs
+                                         to the level -2 entry, whose path is ignored.
+91, the write of entry 2 on a node step  At any node step the top entry is at level 1 or
+that pops and pushes                     below, so the stack holds at most two entries.
+96, a reset term of ``pending_valid``    A synchronized core reset lasts at least 20 cycles,
+removed                                  and the apply condition clears ``pending_valid`` at
+                                         its second edge anyway.
+======================================== ===================================================
+
+The project's own checks cover what the sign-off does not measure (run record *Project checks
+outside sign-off*). Each fails when it cannot run. They were run with the tile routed and the
+top at placement, before the top's clock tree.
+
+==================== ======= ==================================================================
+check                result  figures
+==================== ======= ==================================================================
+reset X              pass    no unknown sample of the six control outputs after each reset, on
+                             the RTL and on the synthesized top
+scan shift           pass    2 tile chains and 33 top chains, each at its traced length and
+                             parity
+SLVT share           pass    13.2% of the macro's cells (tile 13.8%, top 9.7%) against 35%
+clock latency        fail    the top had no clock tree when it ran
+flat timing          fail    the top has no routed netlist or parasitics
+==================== ======= ==================================================================
