@@ -33,7 +33,7 @@ comma := ,
 EQ_DIR := $(BUILD)/mti_tile/eqcheck
 EQ_LIBS = $(slow_libs)
 
-ci-eqcheck: $(BUILD)/mti_tile/5_1_global_place.v
+ci-equivalence: $(BUILD)/mti_tile/5_1_global_place.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
 	$(GATESYN) ref --top mti_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  -o $(EQ_DIR)/ref/ref.v $(CELL_MAPS) $(addprefix -v ,$(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
@@ -58,4 +58,4 @@ ci-eqcheck: $(BUILD)/mti_tile/5_1_global_place.v
 	  echo "budget_wall_s: 1500"; } > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -15 eqcheck.log; exit $$status
-.PHONY: ci-eqcheck
+.PHONY: ci-equivalence
