@@ -37,7 +37,7 @@ ci-place-mti_tile: ci-place
 
 # the equivalence job reads the netlist that the placement step writes, so it starts only after it
 ci-equiv-mti_tile: ci-place-mti_tile
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ci-eqcheck
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ci-equivalence
 	@touch $(CI_DIR)/equiv-mti_tile.passed
 
 # constraints and taps before routing: the placed tile, the synthesized top

@@ -63,7 +63,7 @@ The SLVT share counts the components of each level's latest DEF after placement.
 tap cells, SRAMs and tiles are left out, and the tile's cells count once for every tile instance
 in the top.
 
-Latency and flat timing link the top and tile netlists in laypnr from Liberty alone and read the
+Latency and flat timing link the top and tile netlists in the layout tool from Liberty alone and read the
 tile's parasitics into every tile instance with ``read_spef -path``. The latency is the rising
 clock arrival at every flop on ``core_clk`` without the on-chip variation derates, and the skew is
 the spread between the earliest and the latest flop. A level whose clock pin reaches flops
