@@ -53,8 +53,9 @@ slack is with ideal clocks.
 far above the requirements' estimate, and the locked cell limits of both levels are twice the
 requirements' estimates, which the pending list states; the top has a clock tree but no clean
 global route, so no GDS and no sign-off run; flat timing, the flat clock skew, the top's IR drop
-and the Liberty correlation are not met or not measured. RTL freeze is not declared. Five top mutants and three tile mutants survive; the run
-records give the reasons why none of them changes an output.
+and the Liberty correlation are not met or not measured. RTL freeze is not declared. Five top
+mutants and three tile mutants survive; the run records give the reasons why none of them
+changes an output.
 
 ## Using the repository
 
@@ -71,8 +72,8 @@ Other targets: `make synth`, `make place` (both levels through placement), `make
 and `make final-abstract` (the tile to GDS and its views), `make cts-mti_top`,
 `make global-route-mti_top`, `make pictures`, and `make signoff`, which takes every level from a
 clean checkout to GDS and runs the sign-off command and the own checks (it stops at the top's
-missing final stage today). Outputs go to `build/`, which may be a link to a cache folder. Stages are redone
-when the content of their inputs changes.
+missing final stage today). Outputs go to `build/`, which may be a link to a cache folder.
+Stages are redone when the content of their inputs changes.
 
 Tools: the machine's `signoff` command is the project's sign-off and is needed for CI. Synthesis,
 layout, simulation and equivalence run on the team's tools, which `tools/README.rst` names with
@@ -86,5 +87,6 @@ their versions and steps; OpenROAD, Verilator, Python 3 and KLayout do the rest.
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | layout scripts and settings; everything that names the team's tools |
+| `checks/` | the project's own checks that the sign-off command does not make |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and records |
