@@ -113,6 +113,28 @@ check-flat-timing:
 	done
 	@python3 checks/verdict.py flat_timing $(foreach mode,func shift,$(foreach corner,SS FF,=$(FLAT_DIR)/$(mode)_$(corner).log))
 
-checks: check-reset-x check-shift check-slvt check-latency check-flat-timing
+# each corner's Liberty model of a level against the routed level itself
+MODEL_LEVEL ?= mti_tile
+MODEL_STAGE ?= 9_final
+MODEL_DIR ?= $(BUILD)/$(MODEL_LEVEL)/final_views
+MODEL_LIMIT_PS := 10
+MODEL_POINTS := 0/6 40/20
+MODEL_CHECK_DIR := $(CHECK_DIR)/model_correlation
+STA ?= sta
 
-.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing checks
+check-models:
+	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
+	@$(call require,model_correlation,$(wildcard $(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v),$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v)
+	@$(call require,model_correlation,$(wildcard $(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef),$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef)
+	@for corner in SS TT FF; do \
+	  LEVEL=$(MODEL_LEVEL) BUILD_DIR=$(BUILD)/$(MODEL_LEVEL) SDC_FILE=$(SDC_$(MODEL_LEVEL)) CORNER=$$corner \
+	    MODEL=$(MODEL_DIR)/$(MODEL_LEVEL)_$$(echo $$corner | tr A-Z a-z).lib NETLIST=$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v \
+	    SPEF=$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef MODEL_LIMIT_PS=$(MODEL_LIMIT_PS) MODEL_POINTS="$(MODEL_POINTS)" \
+	    WORK_DIR=$(MODEL_CHECK_DIR) timeout $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit checks/model_correlation.tcl \
+	    > $(MODEL_CHECK_DIR)/$$corner.log 2>&1 & \
+	done; wait
+	@python3 checks/verdict.py model_correlation =$(MODEL_CHECK_DIR)/SS.log =$(MODEL_CHECK_DIR)/TT.log =$(MODEL_CHECK_DIR)/FF.log
+
+checks: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models
+
+.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models checks

@@ -91,3 +91,74 @@ Open points
 * The top is timed without parasitics until it has been routed.
 * The shift check runs on the netlist before the clock tree. After the tree, buffers on the clock
   in a zero-delay simulation can race the shift data, so a later stage needs timing from SDF.
+
+Model correlation
+-----------------
+
+``make check-models`` compares the Liberty model of a level with the routed level itself at SS,
+TT and FF. ``MODEL_LEVEL`` names the level (``mti_tile`` by default), ``MODEL_STAGE`` its routed
+stage (``9_final``) and ``MODEL_DIR`` the folder of its models. Each corner runs in its own
+OpenSTA session, so the model is judged by the timer that reads it at the level above, not by the
+tool that wrote it. The key is ``model_correlation`` and the bar is 10 ps.
+
+The level is read from its routed netlist and SPEF with the corner's cell libraries, and with the
+level's SDC minus its ``set_driving_cell`` lines, as for the model. Clocks are propagated. Every
+data input gets an input delay of 0 against the clock port, so that each figure is measured from
+the clock port's edge:
+
+==================  ==========================================================================
+Figure              Measured on the level
+==================  ==========================================================================
+setup               period minus the worst setup slack of paths from the port, per data edge
+hold                minus the worst hold slack of paths from the port, per data edge
+clock-to-output     latest and earliest arrival at the output port, per edge
+clock latency       latest and earliest arrival of each clock edge at the register clock pins
+==================  ==========================================================================
+
+The model carries no clock uncertainty, so the uncertainty is set to zero for the measurement.
+The timer derates the model's delay arcs but not its constraint arcs, so setup and hold are
+measured with the SDC's derates, and clock-to-output and latency without them. The model's
+tables are interpolated at the slew and load of the measurement, the way the timer does. Two
+operating points are used, with the same slew on the clock and the data inputs: the SDC's own
+(0 ps and 6 fF) and 40 ps with 20 fF. Every figure that one view has and the other lacks fails the
+check, as does an arc of a type that is not compared. Pulse width and minimum period are left out.
+
+Results with the tile at ``9_final``, 6,352 figures per corner:
+
+======  ===========  ==========  ==========  ===============  ==========  =================
+Corner  Result       Setup       Hold        Clock-to-output  Latency     Beyond 10 ps
+======  ===========  ==========  ==========  ===============  ==========  =================
+SS      FAIL         +9.7 ps     +25.8 ps    +1.3 ps          0.0 ps      206 (103 ports)
+TT      FAIL         +6.5 ps     +18.4 ps    +1.2 ps          0.1 ps      98 (49 ports)
+FF      FAIL         +4.8 ps     +14.0 ps    +1.2 ps          0.0 ps      2 (1 port)
+======  ===========  ==========  ==========  ===============  ==========  =================
+
+The columns give the largest difference, model minus level. Apart from the ``leaf_disp``
+inputs, every figure agrees within 1.3 ps. Every failing figure is the falling-data hold of a
+``leaf_disp`` input, and the worst is ``leaf_disp[259]``::
+
+  arc leaf_disp[259]  hold  fall slew   0.0 load   6.00  model    50.69  level    24.99  diff   25.70
+  arc leaf_disp[259]  hold  rise slew   0.0 load   6.00  model    23.78  level    23.49  diff    0.29
+
+The worst hold path the timer finds from that port falls through ``input2256``, ``_52285_`` and
+``_52482_`` into ``disp_held[5][6]`` with 24.99 ps of violation. The model asks for about 26 ps
+more, so it is pessimistic there, and the cause is not yet known. The rising-data setup of the
+same inputs is high by up to 9.7 ps at SS, within the bar. The check is on the pending list.
+
+Method before and after the two conventions above were settled:
+
+====================  ========================  ========================
+Figure (SS, 0 ps)     Raw SDC                   Settled
+====================  ========================  ========================
+setup                 -30.1 to -20.4 ps         -0.1 to +9.7 ps
+hold                  -8.1 to +17.7 ps          -0.1 to +25.8 ps
+clock-to-output       -17.9 to +17.2 ps         -0.5 to +1.3 ps
+clock latency         -6.2 to +5.3 ps           0.0 ps
+====================  ========================  ========================
+
+Against the raw SDC the setup and hold differ by the clock uncertainty (30 ps and 8 ps), and the
+delays by the 5% derates.
+
+A copy of the FF model in ``/tmp`` with the ``leaf_valid`` rising setup table raised by 20 ps
+failed with ``worst +20.0 ps (setup rise of leaf_valid at 40 ps, 20 fF)``. A missing routed
+netlist (``MODEL_STAGE=8_final_x``) failed with ``build/mti_tile/8_final_x.v is missing``.
