@@ -1,9 +1,9 @@
 Project checks outside sign-off
 ===============================
 
-Five checks of the project's own cover what the sign-off command does not measure. Each is a make
+Six checks of the project's own cover what the sign-off command does not measure. Each is a make
 target of ``checks/checks.mk``, prints one ``PASS`` or ``FAIL`` line with its figures, keeps its logs
-in ``build/checks/`` and exits nonzero when it fails or cannot run. ``make -k checks`` runs all five.
+in ``build/checks/`` and exits nonzero when it fails or cannot run. ``make -k checks`` runs all six.
 
 ==================  ===================  =====================================================
 Target              Key                  What it measures
