@@ -44,7 +44,7 @@ slack is with ideal clocks.
 | tile clock insertion and skew | at most 180 ps of the 595 ps | 124.8 ps mean, 9.2 ps skew at SS | runs/tile_route.rst |
 | clock insertion delay and skew, flat | 595 ps, 100 ps | within 595 ps, 120 ps spread after the top's tree (placement estimates) | runs/top_clock.rst |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top not measured | runs/signoff.csv |
-| Liberty models within 10 ps | SS, TT, FF | tile views built, correlation not checked | |
+| Liberty models within 10 ps | SS, TT, FF | tile: setup, clock-to-output and latency within 9.7 ps, falling-data hold off by up to 25.8 ps at SS (fails); top not built | check-models, runs/own_checks.rst |
 | sign-off | SIGNOFF PASS at tile and top | tile PASS; top not run (no routed layout) | signoff/pending |
 
 ## What is open
@@ -66,7 +66,8 @@ The test command, which CI runs, is
 It checks the lock, the design description, both testbenches and their mutants with the sign-off
 command, runs the tile through global placement and proves that netlist equal to the RTL, and
 runs the early sign-off checks on both levels and the floorplan and scan check. `make -k checks`
-runs the project's own checks (reset X, scan shift, SLVT share, clock latency, flat timing).
+runs the project's own checks (reset X, scan shift, SLVT share, clock latency, flat timing, model
+correlation).
 
 Other targets: `make synth`, `make place` (both levels through placement), `make final-mti_tile`
 and `make final-abstract` (the tile to GDS and its views), `make cts-mti_top`,
