@@ -44,11 +44,14 @@ foreach iterm [$tile getITerms] {
   }
 }
 
-# the box spans the middle of the tiles in x and the strip between the band's south edge and the SRAMs
+# the flops take the strips below and above the cache SRAMs, over the middle of the tiles' span.
+# in one small box their output nets and the first stages of their trees overflowed the band.
 set tiles_x0 [[$block getDieArea] xMax]
 set tiles_x1 0
 set band_y0 0
+set band_y1 [[$block getDieArea] yMax]
 set sram_y0 [[$block getDieArea] yMax]
+set sram_y1 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master_name [[$inst getMaster] getName]
@@ -57,9 +60,12 @@ foreach inst [$block getInsts] {
     set tiles_x1 [expr {max($tiles_x1, [$box xMax])}]
     if {[$inst getOrient] eq "R0"} {
       set band_y0 [expr {max($band_y0, [$box yMax])}]
+    } else {
+      set band_y1 [expr {min($band_y1, [$box yMin])}]
     }
   } elseif {$master_name eq "fakeram_256x64"} {
     set sram_y0 [expr {min($sram_y0, [$box yMin])}]
+    set sram_y1 [expr {max($sram_y1, [$box yMax])}]
   }
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -68,11 +74,11 @@ set half_width [expr {round($repeater_width * $dbu / 2)}]
 set margin [expr {round($macro_halo * $dbu)}]
 set box_x0 [expr {$middle - $half_width}]
 set box_x1 [expr {$middle + $half_width}]
-set box_y0 [expr {$band_y0 + $margin}]
-set box_y1 [expr {$sram_y0 - $margin}]
+set strips [list [list [expr {$band_y0 + $margin}] [expr {$sram_y0 - $margin}]] \
+  [list [expr {$sram_y1 + $margin}] [expr {$band_y1 - $margin}]]]
 
-# the flops are spread over the rows of the box and held there through global placement. a region
-# would also take in every buffer that repair puts on their nets and keep the trees from the tiles.
+# the flops are held through global placement. a region would also take in every buffer that
+# repair puts on their nets and keep the trees from the tiles.
 set repeater_flops [lsort -dictionary [dict keys [dict filter $repeater_cells script {name inst} {
   [$inst getMaster] isSequential
 }]]]
@@ -82,24 +88,35 @@ if {[llength $repeater_flops] == 0} {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $box_y0 && [$box yMax] <= $box_y1 && [$box xMin] <= $box_x0 && [$box xMax] >= $box_x1} {
-    lappend rows [list [$box yMin] [$row getOrient] [$row getSite]]
+  foreach strip $strips {
+    lassign $strip y0 y1
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $box_x0 && [$box xMax] >= $box_x1} {
+      lappend rows [list [$box yMin] [$row getOrient] [$row getSite]]
+    }
   }
 }
+if {[llength $rows] == 0} {
+  error "broadcast: no row crosses the repeater strips"
+}
 set rows [lsort -integer -index 0 $rows]
-set per_row [expr {int(ceil(double([llength $repeater_flops]) / [llength $rows]))}]
+
+# rows in turn, x on a golden-ratio sequence, so that no two flops of a row or of
+# neighbouring rows stand close together
 set site_width [[lindex $rows 0 2] getWidth]
-set pitch [expr {($box_x1 - $box_x0) / $per_row / $site_width * $site_width}]
+set flop_width [[[$block findInst [lindex $repeater_flops 0]] getMaster] getWidth]
+set span [expr {$box_x1 - $box_x0 - $flop_width}]
+set count [llength $repeater_flops]
 set index 0
 foreach name $repeater_flops {
   set inst [$block findInst $name]
-  lassign [lindex $rows [expr {$index / $per_row}]] y orient
-  set x [expr {$box_x0 + ($index % $per_row) * $pitch}]
+  lassign [lindex $rows [expr {$index * [llength $rows] / $count}]] y orient
+  set fraction [expr {fmod($index * 0.6180339887, 1.0)}]
+  set x [expr {$box_x0 + round($fraction * $span)}]
   $inst setOrient $orient
   $inst setLocation [expr {$x - $x % $site_width}] $y
   $inst setPlacementStatus FIRM
   incr index
 }
-puts [format "broadcast: %d repeater flops held at x %.1f to %.1f um, y %.1f to %.1f um, %d to a row" \
-  [llength $repeater_flops] [expr {double($box_x0) / $dbu}] [expr {double($box_x1) / $dbu}] \
-  [expr {double($box_y0) / $dbu}] [expr {double($box_y1) / $dbu}] $per_row]
+puts [format "broadcast: %d repeater flops held on %d rows at x %.1f to %.1f um, y %.1f to %.1f and %.1f to %.1f um" \
+  $count [llength $rows] [expr {double($box_x0) / $dbu}] [expr {double($box_x1) / $dbu}] \
+  {*}[lmap y [concat {*}$strips] {expr {double($y) / $dbu}}]]

@@ -58,7 +58,7 @@ set place_density 0.60
 set scan_chains 33
 set scan_exclude {*sync.stage* *u_core_reset.stage*}
 set scan_column_width 8.0
-set repeater_width 60.0
+set repeater_width 220.0
 set setup_margin 0
 # hold is repaired with ideal clocks here and again behind the clock tree, so the margin stays small
 set hold_margin 5

@@ -32,3 +32,9 @@ routed_views,mti_top,placement,-37.3,-86.2,+5.8,,,12292.5,87398,top_clock.rst
 routed_views,mti_top,clock tree,-86.0,-5707.4,+2.6,,,12032.1,86542,top_clock.rst
 spread_srams,mti_top,clock tree,-86.8,-5387.6,+2.6,,,11980.1,86158,top_clock.rst
 routed_views,mti_top,global route,-425.0,,-32.2,4932,,12032.1,86542,top_clock.rst
+strips_160,mti_top,placement,-19.7,-176.3,+4.9,,,11965.9,84921,top_route.rst
+strips_160,mti_top,clock tree,-83.8,-2010.5,+3.4,,,11803.5,84897,top_route.rst
+strips_160,mti_top,global route,-145.7,-28565.6,-4.7,7240,,16065.0,125438,top_route.rst
+strips_220,mti_top,placement,-117.1,-1057.6,+5.0,,,11977.0,84708,top_route.rst
+strips_220,mti_top,clock tree,-92.7,-11023.1,+3.6,,,11597.6,83534,top_route.rst
+strips_220,mti_top,global route,-170.7,-15842.9,-7.9,661,,15341.3,118068,top_route.rst
