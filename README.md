@@ -29,7 +29,7 @@ slack is with ideal clocks.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 1.0 ns, placed slack within 50 ps | tile +8.8 ps, top -12.2 ps after placement | runs/tile_hold.rst, runs/top_rework.rst |
 | tile sign-off | SIGNOFF PASS | PASS: setup +31.5 ps at SS, hold +9.8 ps at FF, routed, 0 violations | runs/tile_route.rst, runs/signoff.csv |
-| top after its clock tree | setup and hold met | WNS -86.8 ps, hold +2.6 ps (placement estimates) | runs/top_clock.rst |
+| top after its clock tree | setup and hold met | WNS -92.7 ps at SS, hold +3.6 ps at FF (placement estimates); global route overflows by 661 tracks after repair | runs/top_route.rst |
 | tests per cycle, sustained | 16 | 16.26 | top bench, run `workload` |
 | cached leaf pop to tmax write | at most 32 cycles | 25 (27 in the slot case) | top bench, runs `workload` and `slot` |
 | cells per tile | about 26,000 | 27,690 after synthesis | runs/synth_first.rst |
@@ -42,7 +42,7 @@ slack is with ideal clocks.
 | scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length | check-shift |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | tile 28, 19; top 29, 16 | runs/tile_mutants.rst, runs/top_mutants.rst |
 | tile clock insertion and skew | at most 180 ps of the 595 ps | 124.8 ps mean, 9.2 ps skew at SS | runs/tile_route.rst |
-| clock insertion delay and skew, flat | 595 ps, 100 ps | within 595 ps, 120 ps spread after the top's tree (placement estimates) | runs/top_clock.rst |
+| clock insertion delay and skew, flat | 595 ps, 100 ps | within 595 ps; spread 117.6 ps at SS, 100.1 ps at FF after the top's tree (placement estimates) | runs/top_route.rst |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top not measured | runs/signoff.csv |
 | Liberty models within 10 ps | SS, TT, FF | tile: setup, clock-to-output and latency within 9.7 ps, falling-data hold off by up to 25.8 ps at SS (fails); top not built | check-models, runs/own_checks.rst |
 | sign-off | SIGNOFF PASS at tile and top | tile PASS; top not run (no routed layout) | signoff/pending |
