@@ -33,6 +33,9 @@ set tree_hold_margin 10
 
 # routing
 set layer_adjustment 0.20
+# the full design repair on the global routes buffers some 44,000 nets into or over the tiles and
+# crowds the band, so only nets that break a slew or capacitance limit are repaired there.
+set route_design_repair limits
 set route_setup_margin 5
 set route_hold_margin 8
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -38,3 +38,6 @@ strips_160,mti_top,global route,-145.7,-28565.6,-4.7,7240,,16065.0,125438,top_ro
 strips_220,mti_top,placement,-117.1,-1057.6,+5.0,,,11977.0,84708,top_route.rst
 strips_220,mti_top,clock tree,-92.7,-11023.1,+3.6,,,11597.6,83534,top_route.rst
 strips_220,mti_top,global route,-170.7,-15842.9,-7.9,661,,15341.3,118068,top_route.rst
+test_tree_early,mti_top,global route,-56.4,-716.9,+3.5,274,,12836.8,88322,top_route.rst
+repair_limits_late,mti_top,global route,-63.6,-836.9,-2.6,290,,12804.7,88240,top_route.rst
+repair_limits,mti_top,global route,-63.1,-918.8,+2.4,319,,12791.2,88278,top_route.rst

@@ -191,3 +191,115 @@ to be cleared, before detailed routing can start.
 Not done or not checked: detailed route, because the global route overflows and misses timing by
 far; extraction and sign-off. The figures rest on the typical-only SRAM models and the tile's
 timing model.
+
+Design repair limited to the violating nets
+-------------------------------------------
+
+The top's global route now repairs only the nets that break a slew or capacitance limit on the
+routes. The setting ``route_design_repair`` in the top's backend configuration selects this
+(``limits``). Its default, ``all``, keeps the full design repair, which the tile still runs. The
+tile's global route was run again through make with the new script and wrote a
+``7_global_route.odb`` with the same SHA-256 as before (``fe05897b...``), so the hash of its
+detailed route stage did not change and that stage was not rerun.
+
+In ``limits`` the violating pins are read from ``report_check_types`` on the global routes, every
+other net is held with ``setDoNotTouch`` for one ``repair_design``, and released after it. The
+setup and hold repair follow as before. The clock gate ``SE`` pins take ``test_mode`` through the
+``rebuffer1`` to ``rebuffer7`` chain that the placement repair built. On placement estimates that
+chain meets its limits (``6_cts_limits.rpt`` is empty), so a repair before the first route does
+not mend it. A run that gave ``test_mode`` its tree that way, with no design repair on the routes,
+inserted 6 buffers in 5 nets and ended with 92 pins above the slew limit, up to 1,244.9 ps at
+``u_hit_tree.u_capture_gate.u_icg_row3_0/SE``. On the routes the limited repair finds the same 6
+slew and 2 capacitance violations as the full repair, and mends them::
+
+  design repair limited to 6 nets
+  [INFO RSZ-0034] Found 6 slew violations.
+  [INFO RSZ-0036] Found 2 capacitance violations.
+  [INFO RSZ-0038] Inserted 91 buffers in 14 nets.
+
+``7_global_route_limits.rpt`` is then empty. ``make global-route-mti_top`` still stops at the
+overflow check, with 319 tracks after repair, up to 115% at (301.0, 217.7) um and on 2.8% of the
+die.
+
+===================  ============  ============  ============  ============  ============
+Figure               full repair   sizing only   test tree     limits after  limits
+                                                 before route  timing        (in flow)
+===================  ============  ============  ============  ============  ============
+Overflow (tracks)    661           276           274           290           319
+WNS SS (ps)          -170.7        -68.2         -56.4         -63.6         -63.1
+TNS SS (ps)          -15,842.9     -845.8        -716.9        -836.9        -918.8
+Hold WNS SS (ps)     +13.2         +20.7         +23.0         +13.8         +20.1
+Hold WNS FF (ps)     -7.9          +2.6          +3.5          -2.6          +2.4
+Slew violations      0             89            92            0             0
+Cells                118,068       88,141        88,322        88,240        88,278
+Cell area (um2)      15,341.3                    12,836.8      12,804.7      12,791.2
+===================  ============  ============  ============  ============  ============
+
+``limits after timing`` ran the same limited repair after the setup and hold repair. Its buffers
+and the incremental route then broke hold at FF by 2.6 ps (``fetch_ret_data[268]`` to
+``u_decoder``), so the flow repairs before the timing repair, in the same place as the tile.
+The first route gave 276 tracks in both limited runs and 252 in the ``test tree`` run, and the
+overflow after repair lies between 274 and 319 tracks in all three.
+
+The worst paths at SS in the flow are ``scan_en`` to the tiles (-63.1 ps to ``g_tile[9]``,
+-52.4 ps to ``g_tile[0]``, -50.2 ps to ``g_tile[8]``), timed at the functional period in the flow
+mode only. The worst other path is ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[32]``
+(-36.5 ps). Hold is met at both corners.
+
+Without the full repair, the repair warns that 11,120 pins near the tiles may take crosstalk edges
+above 71.3 ps from switching neighbours. The full repair buffered these nets (35,113 nets into or
+over the tiles). They need a crosstalk check after extraction.
+
+Overflow over cache SRAM 5
+--------------------------
+
+The overflow of the first route is horizontal (M4 106, M6 101 and M2 33 of the 276 tracks) and
+lies on two gcell columns that run the height of the band. Every overflowing edge still has free
+tracks, so the overflow is taken from the 20% reserve of the layer adjustment.
+
+=========  ============  ========  ============================================================
+x (um)     Edges over    Capacity  Place
+=========  ============  ========  ============================================================
+300.39     26            4 to 7    SRAM 5's pin edge (x 300.86), where M2 and M4 are obstructed
+300.39     12            11 to 28  strips below and above the SRAM
+308.94     6             7         over SRAM 5
+308.94     53            12 to 28  strips below and above the SRAM
+=========  ============  ========  ============================================================
+
+The 1,620 nets on these edges are mostly data: 924 ``rebuffer*`` nets of the placement repair
+(chiefly the broadcast trees), 161 ``load_slew*`` nets, ``u_trav`` and ``u_bcast`` nets, and only
+29 clock nets. The tap of ``column_3`` stands at x 340.0, outside the column. Half the nets cross
+the column with a span of 40 to 80 um. In every 5 um of width from x 240 to 370 um the strips
+hold 213 to 358 cells. The upper strip is at its fullest (346 to 358) from x 285 to 310
+um, but the lower strip holds its fewest (213) at x 305 um, where the overflow is as high. The
+column is therefore the band's bisection, where the traffic between the two halves of the SRAM row
+crosses the strips and SRAM 5 (on M6 alone), and not a crowded pin channel, repeater strip or
+clock spine.
+
+Each of the following was tried on the first route of the clock tree stage, outside the flow:
+
+========================================================  ========  ================
+Change                                                    Overflow  Tightest
+========================================================  ========  ================
+none (flow)                                               276       114%
+M6 adjustment 0.10                                        83        121%
+M4 and M6 adjustment 0.10                                 60        121%
+placement blockage x 298 to 312 um in both strips         722       121%
+signal layers M2 to M8                                    105       109%
+========================================================  ========  ================
+
+The blockage pushes the strip cells aside and makes the crossing worse. The laxer adjustments
+leave overflow over SRAM 5 and act on the whole die. ``set_global_routing_region_adjustment`` only
+removes capacity, so the reserve cannot be lifted over the SRAMs alone: an attempt with an
+adjustment of 0 on M5 to M7 and region cuts around the SRAM footprints gave 15,468 tracks of
+overflow. None of these is in the flow.
+
+With M8 open to signals, M6 falls from 101 tracks of overflow to 11, but 65 remain on M4 and 18 on
+M2, at the SRAM pin edges and in the strips, 31 of the overflowing edges again at x 300 to 320 um.
+M8 would also change the top's layer range and pin settings from the floorplan on. The crossing
+demand itself falls with the broadcast copies for each group of four tiles (item 1 of the changes
+above), which take the 16-load trees out of the strips, and that change is the one left to clear
+the column.
+
+Not done or not checked: detailed route, because the global route overflows by 319 tracks;
+extraction, crosstalk and sign-off.
