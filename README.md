@@ -29,7 +29,7 @@ slack is with ideal clocks.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 1.0 ns, placed slack within 50 ps | tile +8.8 ps, top -12.2 ps after placement | runs/tile_hold.rst, runs/top_rework.rst |
 | tile sign-off | SIGNOFF PASS | PASS: setup +31.5 ps at SS, hold +9.8 ps at FF, routed, 0 violations | runs/tile_route.rst, runs/signoff.csv |
-| top after its clock tree | setup and hold met | WNS -92.7 ps at SS, hold +3.6 ps at FF (placement estimates); global route overflows by 661 tracks after repair | runs/top_route.rst |
+| top after its clock tree | setup and hold met | WNS -92.7 ps at SS, hold +3.6 ps at FF (placement estimates); on the global routes WNS -63.1 ps with 319 tracks of overflow | runs/top_route.rst |
 | tests per cycle, sustained | 16 | 16.26 | top bench, run `workload` |
 | cached leaf pop to tmax write | at most 32 cycles | 25 (27 in the slot case) | top bench, runs `workload` and `slot` |
 | cells per tile | about 26,000 | 27,690 after synthesis | runs/synth_first.rst |
