@@ -1143,12 +1143,14 @@ The flow's own slacks on the extracted wires lie within 3 ps of the sign-off's. 
 DRC deck ran on 36 of the tile's 81 windows of 10 um, and the other 45 were not checked. No
 run was made with another placement seed.
 
-The top has a clock tree but no routed layout (run record *Top clock tree and global route*).
-After the tree its worst paths end at the traversal's stage 4 products, at the tiles'
-``scan_en`` and at clock gate enables. The first global route ran on M2 to M7 with an
-adjustment of 20%, on the earlier tree of run ``routed_views``. It overflowed at the band's
-south edge above the broadcast repeater registers (design review, DR-32), and its repair was
-stopped unfinished.
+The top has a clock tree but no routed layout (run records *Top clock tree and global route* and
+*Top global route on the routed tile's views*). After the tree its worst paths end at the
+traversal's stage 4 products, at the tiles' ``scan_en`` and at clock gate enables. The first
+global route, on M2 to M7 with an adjustment of 20%, overflowed at the band's south edge above
+the broadcast repeater registers (design review, DR-32). Spreading the repeaters along the cache
+SRAM row and limiting the design repair on the routes to the nets that break a limit cut the
+overflow to 319 tracks, in two routing-cell columns over cache SRAM 5 where traffic between the
+two halves of the band crosses.
 
 ============================== ============ ============ ============ ==========
 top run                        WNS (ps)     TNS (ps)     hold (ps)    overflow
@@ -1157,6 +1159,11 @@ clock tree, placement          -86.8        -5,387.6     +2.6
 estimates (``spread_srams``)
 first global route, before     -425.0                    -32.2        4,932
 repair (``routed_views``)
+global route, repeaters        -170.7       -15,842.9    -7.9         661
+spread, full repair
+(``strips_220``)
+global route, limited repair   -63.1        -918.8       +2.4         319
+(``repair_limits``)
 ============================== ============ ============ ============ ==========
 
 The top therefore has no detailed route, parasitics, GDS, timing views or sign-off run yet.
