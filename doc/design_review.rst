@@ -301,5 +301,9 @@ test named in the last column is a run of the top testbench unless the row says 
      - The first global route of the top overflowed at the band's south edge above the
        broadcast repeater registers, where up to 169% of what detailed routing can fill was
        asked for.
-     - Not fixed. The top's global route is being reworked.
-     - global route of the top (open)
+     - Partly fixed. The repeater registers are spread along the cache SRAM row and the
+       design repair on the routes is limited to the nets that break a limit, which leaves 319
+       tracks over cache SRAM 5. The remaining fix is one repeater copy per group of four
+       tiles in the RTL.
+     - global route of the top (open), run record *Top global route on the routed tile's
+       views*
