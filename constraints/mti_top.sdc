@@ -102,6 +102,14 @@ if {$sdc_mode eq "flow"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# scan_en is held at 0 in the functional mode and changes only between shift and capture cycles, whose
+# clocks run at the shift mode's 10 ns. the flow leaves it free for hold repair, so its setup is given
+# those ten core periods there instead of one, and its hold stays on the launching edge.
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # core_rst_n is asynchronous and feeds only the reset synchronizer. its release is bounded to one core
 # period instead of being timed to an edge, and hold against an unrelated edge is not checked.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_clk_period

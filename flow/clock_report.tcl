@@ -15,6 +15,9 @@ if {[file exists $build/$stage.spef]} {
   set wires extracted
 } elseif {[string match 7_* $stage]} {
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  foreach {layers adjustment} [expr {[info exists layer_adjustments] ? $layer_adjustments : {}}] {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   global_route -allow_congestion
   estimate_parasitics -global_routing
   set wires "global routes"

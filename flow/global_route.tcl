@@ -23,6 +23,9 @@ proc route_globally {args} {
 }
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} [expr {[info exists layer_adjustments] ? $layer_adjustments : {}}] {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set overflow [route_globally -congestion_report_file $build/7_congestion.rpt]
 puts "global route overflow: $overflow"
 

@@ -33,6 +33,10 @@ set tree_hold_margin 10
 
 # routing
 set layer_adjustment 0.20
+# the overflow on the first routes lay on M4 and M6, across the band's strips and over the cache SRAMs,
+# by one or two tracks on each edge where free tracks remained. these layers carry long wires with
+# few pins to reach at this level, so they keep half the reserve.
+set layer_adjustments {M4-M7 0.10}
 # the full design repair on the global routes buffers some 44,000 nets into or over the tiles and
 # crowds the band, so only nets that break a slew or capacitance limit are repaired there.
 set route_design_repair limits

@@ -22,6 +22,24 @@ $(BUILD)/mti_top/8_route.hash: $(BUILD)/mti_top/7_global_route.odb $(FLOW_DIR)/r
 $(BUILD)/mti_top/8_route.odb: $(BUILD)/mti_top/8_route.hash
 	$(call layout,mti_top,$(FLOW_DIR)/route.tcl,8_route,$(TOP_LAYOUT_SETTINGS))
 
+$(BUILD)/mti_top/9_final.hash: $(BUILD)/mti_top/8_route.odb $(FLOW_DIR)/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
+
+$(BUILD)/mti_top/9_final.odb: $(BUILD)/mti_top/9_final.hash
+	$(call layout,mti_top,$(FLOW_DIR)/finish.tcl,9_final,$(TOP_LAYOUT_SETTINGS))
+
+$(BUILD)/mti_top/9_final.def $(BUILD)/mti_top/9_final.spef: $(BUILD)/mti_top/9_final.odb
+
+# the routed tile's own GDS goes into the top's, and the SRAMs stay empty cells, since the kit has no
+# layout for them
+TOP_STREAM_LEFS = $(TOP_TILE_VIEWS)/mti_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+$(BUILD)/mti_top/9_final.gds: $(BUILD)/mti_top/9_final.def $(FLOW_DIR)/stream.py $(BUILD)/mti_tile/9_final.gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd design_def=$< -rd out_gds=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd macro_lefs="$(TOP_STREAM_LEFS)" -rd macro_gds=$(BUILD)/mti_tile/9_final.gds \
+	  -rd allow_empty="fakeram_256x64 fakeregfile_32x46" \
+	  > $(BUILD)/mti_top/logs/9_stream.log 2>&1 || { tail -20 $(BUILD)/mti_top/logs/9_stream.log; exit 1; }
+	@tail -1 $(BUILD)/mti_top/logs/9_stream.log
+
 # insertion delay and skew of a stage at both corners, tiles included
 $(BUILD)/mti_top/%_insertion.rpt: $(BUILD)/mti_top/%.odb $(FLOW_DIR)/clock_report.tcl
 	$(call layout,mti_top,$(FLOW_DIR)/clock_report.tcl,$*_insertion,$(TOP_LAYOUT_SETTINGS) STAGE=$*)
@@ -29,4 +47,5 @@ $(BUILD)/mti_top/%_insertion.rpt: $(BUILD)/mti_top/%.odb $(FLOW_DIR)/clock_repor
 cts-mti_top: $(BUILD)/mti_top/6_cts.odb $(BUILD)/mti_top/6_cts_insertion.rpt
 global-route-mti_top: $(BUILD)/mti_top/7_global_route.odb $(BUILD)/mti_top/7_global_route_insertion.rpt
 route-mti_top: $(BUILD)/mti_top/8_route.odb $(BUILD)/mti_top/8_route_insertion.rpt
-.PHONY: cts-mti_top global-route-mti_top route-mti_top
+final-mti_top: $(BUILD)/mti_top/9_final.odb $(BUILD)/mti_top/9_final.gds $(BUILD)/mti_top/9_final_insertion.rpt
+.PHONY: cts-mti_top global-route-mti_top route-mti_top final-mti_top
