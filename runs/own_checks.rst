@@ -97,9 +97,10 @@ Model correlation
 
 ``make check-models`` compares the Liberty model of a level with the routed level itself at SS,
 TT and FF. ``MODEL_LEVEL`` names the level (``mti_tile`` by default), ``MODEL_STAGE`` its routed
-stage (``9_final``) and ``MODEL_DIR`` the folder of its models. Each corner runs in its own
-OpenSTA session, so the model is judged by the timer that reads it at the level above, not by the
-tool that wrote it. The key is ``model_correlation`` and the bar is 10 ps.
+stage (``9_final``) and ``MODEL_DIR`` the folder of its models. Each corner runs in its own session
+of the layout tool, which is the timer that writes the models and times the flat design. The
+model's tables are read and interpolated by the check's own Liberty reader. The key is
+``model_correlation`` and the bar is 10 ps.
 
 The level is read from its routed netlist and SPEF with the corner's cell libraries, and with the
 level's SDC minus its ``set_driving_cell`` lines, as for the model. Clocks are propagated. Every
@@ -123,29 +124,85 @@ operating points are used, with the same slew on the clock and the data inputs: 
 (0 ps and 6 fF) and 40 ps with 20 fF. Every figure that one view has and the other lacks fails the
 check, as does an arc of a type that is not compared. Pulse width and minimum period are left out.
 
-Results with the tile at ``9_final``, 6,352 figures per corner:
+Results with the tile at ``9_final``, 6,352 figures per corner, on views written by
+``flow/abstract.tcl`` in 12 seconds a corner (the three corners side by side, four threads each).
+The check itself takes about 4 seconds for all three corners.
 
-======  ===========  ==========  ==========  ===============  ==========  =================
-Corner  Result       Setup       Hold        Clock-to-output  Latency     Beyond 10 ps
-======  ===========  ==========  ==========  ===============  ==========  =================
-SS      FAIL         +9.7 ps     +25.8 ps    +1.3 ps          0.0 ps      206 (103 ports)
-TT      FAIL         +6.5 ps     +18.4 ps    +1.2 ps          0.1 ps      98 (49 ports)
-FF      FAIL         +4.8 ps     +14.0 ps    +1.2 ps          0.0 ps      2 (1 port)
-======  ===========  ==========  ==========  ===============  ==========  =================
+======  ======  =======  =======  ===============  =======  ============
+Corner  Result  Setup    Hold     Clock-to-output  Latency  Beyond 10 ps
+======  ======  =======  =======  ===============  =======  ============
+SS      PASS    -1.0 ps  0.0 ps   -0.6 ps          0.0 ps   0
+TT      PASS    -1.0 ps  0.0 ps   -0.5 ps          0.0 ps   0
+FF      PASS    -1.0 ps  0.0 ps   -0.4 ps          0.0 ps   0
+======  ======  =======  =======  ===============  =======  ============
 
-The columns give the largest difference, model minus level. Apart from the ``leaf_disp``
-inputs, every figure agrees within 1.3 ps. Every failing figure is the falling-data hold of a
-``leaf_disp`` input, and the worst is ``leaf_disp[259]``::
+The columns give the largest difference, model minus level.
 
-  arc leaf_disp[259]  hold  fall slew   0.0 load   6.00  model    50.69  level    24.99  diff   25.70
-  arc leaf_disp[259]  hold  rise slew   0.0 load   6.00  model    23.78  level    23.49  diff    0.29
+Gates with one net on several inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst hold path the timer finds from that port falls through ``input2256``, ``_52285_`` and
-``_52482_`` into ``disp_held[5][6]`` with 24.99 ps of violation. The model asks for about 26 ps
-more, so it is pessimistic there, and the cause is not yet known. The rising-data setup of the
-same inputs is high by up to 9.7 ps at SS, within the bar. The check is on the pending list.
+The check first timed the level in OpenSTA. The falling-data hold of 103 ``leaf_disp`` inputs
+then missed the bar by up to 25.8 ps at SS, 18.4 ps at TT and 14.0 ps at FF, and their
+rising-data setup was high by up to 9.7 ps. The cause is how the two timers read a gate that has
+one net on two or more of its inputs. Synthesis left 4,236 such gates in the tile, mostly
+``AO32x1``, ``OA332x1`` and ``AO332x1`` with two inputs of one term tied together. The layout tool
+times tied inputs as switching together. Where they drive parallel transistors, an edge that
+turns both on at once makes the gate faster, which lowers the early arrival and raises hold.
+Where they drive series transistors, the gate is slower, which raised setup. OpenSTA times each
+input on its own arc with the other inputs held, as the Liberty tables were characterized. The
+model is written by the layout tool, so its tables carry the joint reading.
 
-Method before and after the two conventions above were settled:
+The worst port, ``leaf_disp[259]``, at SS and 0 ps shows the difference. Its earliest falling
+path runs through ``input2256``, ``_52285_`` (``AO32x1``, A2 and A3 tied), ``_52482_``
+(``AO332x1``, A2 and A3 tied) and ``_52484_`` into ``disp_held[5][6]``:
+
+=========================  ==========  ===========  ========
+Figure                     OpenSTA     Layout tool  Model
+=========================  ==========  ===========  ========
+``_52285_`` A2 to Y, fall  24.30 ps    17.04 ps
+``_52482_`` A2 to Y, fall  37.64 ps    19.33 ps
+Data arrival at D          108.80 ps   83.08 ps
+Clock arrival plus hold    133.80 ps   133.77 ps
+Falling-data hold          24.99 ps    50.69 ps     50.69 ps
+Rising-data hold           23.49 ps    23.78 ps     23.78 ps
+=========================  ==========  ===========  ========
+
+Views written with tied inputs timed one at a time agreed with OpenSTA within 0.3 ps on every
+setup and hold figure at all three corners, so the tied inputs account for the whole gap.
+
+A SPICE run of the two stages with the kit's SS models (0.63 V, 100 °C, 13 ps input slew, the
+path's loads, side inputs in their fastest state) places the real delay between the two readings.
+Delays are given without the 5% early derate:
+
+================  =====================  ==============  ========================
+Stage             One input, Liberty     Tied, SPICE     Tied, layout tool
+================  =====================  ==============  ========================
+``AO32x1`` SLVT   25.6 ps (SPICE 26.4)   21.0 ps         17.9 ps
+``AO332x1`` RVT   39.6 ps (SPICE 40.1)   32.1 ps         20.3 ps
+================  =====================  ==============  ========================
+
+By this estimate the real falling-data hold of ``leaf_disp[259]`` is near 38 ps. OpenSTA reads
+it 13 ps short, which is unsafe for hold, and the model asks about 13 ps more than needed, which
+only costs hold buffers at the top. The views are kept as written, and the check times the level in
+the same timer as the model so that it judges the model and not a difference between timers.
+Note that any flat timing of the tile in OpenSTA, sign-off's included, reads these paths up to
+26 ps better than the model does.
+
+Failing runs
+~~~~~~~~~~~~
+
+Each of these failed the check, with the views in a throwaway folder:
+
+* Views written with tied inputs timed one at a time failed with ``worst -25.8 ps (hold fall of
+  leaf_disp[259] at 40 ps, 20 fF)`` at SS, -18.4 ps at TT and -14.0 ps at FF.
+* A copy of the TT model with the first row of the falling hold table of ``leaf_disp[258]``
+  raised by 12 ps failed with ``worst +12.0 ps (hold fall of leaf_disp[258] at 0 ps, 6 fF)``,
+  while SS and FF passed.
+* A missing routed netlist (``MODEL_STAGE=8_final_x``) failed with
+  ``build/mti_tile/8_final_x.v is missing``.
+
+The two conventions above were settled with the level in OpenSTA. Against the raw SDC the setup
+and hold differ by the clock uncertainty (30 ps and 8 ps), and the delays by the 5% derates:
 
 ====================  ========================  ========================
 Figure (SS, 0 ps)     Raw SDC                   Settled
@@ -155,10 +212,3 @@ hold                  -8.1 to +17.7 ps          -0.1 to +25.8 ps
 clock-to-output       -17.9 to +17.2 ps         -0.5 to +1.3 ps
 clock latency         -6.2 to +5.3 ps           0.0 ps
 ====================  ========================  ========================
-
-Against the raw SDC the setup and hold differ by the clock uncertainty (30 ps and 8 ps), and the
-delays by the 5% derates.
-
-A copy of the FF model in ``/tmp`` with the ``leaf_valid`` rising setup table raised by 20 ps
-failed with ``worst +20.0 ps (setup rise of leaf_valid at 40 ps, 20 fF)``. A missing routed
-netlist (``MODEL_STAGE=8_final_x``) failed with ``build/mti_tile/8_final_x.v is missing``.
