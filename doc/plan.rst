@@ -758,7 +758,11 @@ flow constraints cut their setup paths outside shift mode and keep their hold ch
 ``scan_en`` and ``test_mode`` come registered from the SM's test controller at the south edge
 and leave 80% of the cycle to the buffer tree across the die. Both sign-off modes hold them by
 case analysis, and the flow holds ``test_mode`` at 0, because it only opens clock gates and
-holds resets and SRAM enables, which the shift mode times at 10 ns.
+holds resets and SRAM enables, which the shift mode times at 10 ns. The flow leaves ``scan_en``
+free, so that the shift paths get hold repair. It changes only in test, where both clocks run at
+the shift period, so the top's flow constraints give its setup paths ten core periods (a
+multicycle path of 10 for setup and 9 for hold, which keeps hold on the launching edge).
+Without it the flow timed the enable's tree to the far tiles at 1 ns and missed by 63 ps.
 
 The tile budgets are the project's own. One set of repeater registers at the middle of the
 tiles' span (see Broadcast repeaters) drives every tile input, and its buffer trees reach the
