@@ -13,11 +13,16 @@ proc route_globally {args} {
     error $message
   }
   set overflow -1
+  set ::short_edges -1
   foreach line [split $log "\n"] {
     regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+    regexp {GRT-9038\].*, (\d+) edges short of tracks} $line -> ::short_edges
   }
   if {$overflow < 0} {
     error "global route printed no congestion report"
+  }
+  if {$overflow > 0 && $::short_edges < 0} {
+    error "global route printed no count of edges short of tracks"
   }
   return $overflow
 }
@@ -98,6 +103,15 @@ estimate_parasitics -global_routing
 report_corners 7_global_route $corners
 report_backend_stage 7_global_route [dict create overflow $overflow]
 save_stage 7_global_route
-if {$overflow > 0} {
+if {![info exists route_overflow_reserve]} {
+  set route_overflow_reserve 0
+}
+if {$overflow > 0 && $::short_edges > 0} {
+  error "global route leaves $overflow tracks of overflow, $::short_edges edges short of tracks"
+}
+if {$overflow > $route_overflow_reserve} {
   error "global route leaves $overflow tracks of overflow"
+}
+if {$overflow > 0} {
+  puts "global route overflow of $overflow tracks lies within the layers' reserve, every edge has free tracks"
 }

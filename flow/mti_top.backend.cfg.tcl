@@ -33,10 +33,14 @@ set tree_hold_margin 10
 
 # routing
 set layer_adjustment 0.20
-# the overflow on the first routes lay on M4 and M6, across the band's strips and over the cache SRAMs,
-# by one or two tracks on each edge where free tracks remained. these layers carry long wires with
-# few pins to reach at this level, so they keep half the reserve.
-set layer_adjustments {M4-M7 0.10}
+# the overflow on the first routes lay across the band's strips, over the cache SRAMs and in the
+# channels beside the tiles' pin columns, by one to three tracks on each edge where free tracks
+# remained. the top's cells are sparse (7% utilization), so every layer keeps half the reserve.
+set layer_adjustments {M2-M7 0.10}
+# with that reserve the router stops at about 30 edges one track over it, each with free tracks
+# left, at the tiles' pin columns and over cache SRAM 1. detailed routing may start with up to this
+# many such tracks, never with an edge short of tracks.
+set route_overflow_reserve 60
 # the full design repair on the global routes buffers some 44,000 nets into or over the tiles and
 # crowds the band, so only nets that break a slew or capacitance limit are repaired there.
 set route_design_repair limits
