@@ -123,3 +123,13 @@ reason = "acknowledge toggles and core status, synchronized into the fabric doma
 scheme = "qualified"
 from = ["u_ahb.u_core.g_counter*snapshot*", "u_ahb.u_core.leaf_lat_max_snapshot*"]
 reason = "counter snapshots held in the core between snapshot requests; a counter read waits until the synchronized acknowledge equals the request"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_ret_data[488]", "fetch_ret_data[489]", "fetch_ret_data[49*]", "fetch_ret_data[50*]", "fetch_ret_data[51*]"]
+reason = "bits 488 to 511 of a leaf block are spare, and the decoder ignores them (leaf block format in the specification)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells a transfer from IDLE and BUSY by htrans[1] alone, and serves NONSEQ and SEQ alike"
