@@ -96,18 +96,13 @@ if {$sdc_mode ne "shift"} {
     set_false_path -setup -to [get_ports scan_out*]
 }
 
-# the flow places for functional timing. test_mode only opens clock gates and holds the resets and SRAM
-# enables in shift mode, which the shift mode times at 10 ns.
+# scan_en and test_mode are held at 0 in the functional mode and change only in test, whose clocks run
+# at the shift mode's 10 ns. the flow leaves both free, so that their trees get slew and hold repair
+# (a constant net has no slew in the flow's timer), and gives their setup those ten core periods
+# instead of one, with hold on the launching edge.
 if {$sdc_mode eq "flow"} {
-    set_case_analysis 0 [get_ports test_mode]
-}
-
-# scan_en is held at 0 in the functional mode and changes only between shift and capture cycles, whose
-# clocks run at the shift mode's 10 ns. the flow leaves it free for hold repair, so its setup is given
-# those ten core periods there instead of one, and its hold stays on the launching edge.
-if {$sdc_mode eq "flow"} {
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
 
 # core_rst_n is asynchronous and feeds only the reset synchronizer. its release is bounded to one core

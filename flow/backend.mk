@@ -12,7 +12,7 @@ $(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb $(FLOW_DIR)/cts.tcl $$(BACKE
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash
 	$$(call layout,$(1),$(FLOW_DIR)/cts.tcl,6_cts)
 
-$(BUILD)/$(1)/7_global_route.hash: $(BUILD)/$(1)/6_cts.odb $(FLOW_DIR)/global_route.tcl $$(BACKEND_COMMON_$(1)) FORCE
+$(BUILD)/$(1)/7_global_route.hash: $(BUILD)/$(1)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/repair_limits.tcl $$(BACKEND_COMMON_$(1)) FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/7_global_route.odb: $(BUILD)/$(1)/7_global_route.hash

@@ -1,7 +1,12 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/$level.backend.cfg.tcl
-open_routed_stage 8_route $final_corners
+# a level with an ECO stage finishes from it
+set routed_source 8_route
+if {[info exists final_source]} {
+  set routed_source $final_source
+}
+open_routed_stage $routed_source $final_corners
 set timed 1
 set failures {}
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/repair_limits.tcl
 source $::env(FLOW_DIR)/$level.backend.cfg.tcl
 open_routed_stage 6_cts $corners
 set timed 1
@@ -48,43 +49,8 @@ if {$route_design_repair eq "all"} {
   repair_design
 } else {
   # only the nets that break a slew or capacitance limit on the routes are repaired, such as the
-  # test_mode tree to the clock gates, which shows no violation on placement estimates. every other
-  # net is held for the call and released after it.
-  set block [ord::get_db_block]
-  set limit_nets {}
-  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-  foreach line [split $limits "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set slash [string last / $pin_name]
-    if {$slash < 0} {
-      set net [[$block findBTerm $pin_name] getNet]
-    } else {
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst $inst_name]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance $inst_name for a limit violation"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    }
-    dict set limit_nets $net 1
-  }
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {![dict exists $limit_nets $net] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  puts "design repair limited to [dict size $limit_nets] nets"
-  repair_design
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
+  # test_mode tree to the clock gates, which shows no violation on placement estimates
+  repair_limit_violations
 }
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

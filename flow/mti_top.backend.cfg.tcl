@@ -48,5 +48,11 @@ set route_setup_margin 5
 set route_hold_margin 8
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
+# ECO on the routed top: port buffers, slew, then setup and hold on the extracted wires
+set eco_port_buffer BUFx3_ASAP7_75t_SL
+set eco_setup_margin 5
+set eco_hold_margin 5
+set final_source 8_eco
+
 # final reports
 set final_corners {ss tt ff}

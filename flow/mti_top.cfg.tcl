@@ -49,7 +49,14 @@ set strap_connects {
 }
 set macro_grids {
   tile_grid mti_tile M5 M6
-  sram_grid {fakeram_256x64 fakeregfile_32x46} M4 M5
+  cache_grid fakeram_256x64 M4 M5
+  record_grid fakeregfile_32x46 M4 M5
+}
+# the record files are 6 um wide, so one strap of each net crossed them and the sign-off's drop
+# analysis fed each through a single via and 1.8 um of its M4 pin (34.5 mV). straps of their own at
+# 1.08 um take every pin stripe at several points.
+set macro_straps {
+  record_grid M5 0.12 0.42 1.08 0.3 M6
 }
 set supply_pin_layers M9
 

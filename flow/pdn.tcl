@@ -22,11 +22,21 @@ foreach {lower upper cut_pitch} $strap_connects {
   }
 }
 
-# blocks and SRAMs join the straps above them
+# blocks and SRAMs join the straps above them. a macro grid may carry straps of its own, joined to
+# the core grid's layer above them, and then ends at the macro's edge, so that the core straps still
+# reach the rails beside it.
+if {![info exists macro_straps]} {
+  set macro_straps {}
+}
+set strapped_grids [lmap {name layer width spacing pitch offset upper} $macro_straps {set name}]
 foreach {name cells lower upper} $macro_grids {
-  define_pdn_grid -macro -name $name -cells $cells -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  set halo [expr {$name in $strapped_grids ? 0.0 : $macro_halo}]
+  define_pdn_grid -macro -name $name -cells $cells -voltage_domains CORE -halo [list $halo $halo $halo $halo]
   add_pdn_connect -grid $name -layers [list $lower $upper]
+}
+foreach {name layer width spacing pitch offset upper} $macro_straps {
+  add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid $name -layers [list $layer $upper]
 }
 
 pdngen

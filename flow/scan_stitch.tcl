@@ -67,32 +67,6 @@ proc drive_port {block name net} {
   $bterm connect $net
 }
 
-# the block pin that a port reaches, through any buffers between them
-proc block_pin_of_port {block port} {
-  set net [[$block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        return $iterm
-      }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach term [$inst getITerms] {
-          if {[$term isOutputSignal]} {
-            set next [$term getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  error "scan_stitch: $port reaches no block pin"
-}
-
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -101,11 +75,23 @@ proc pin_xy {iterm} {
   return [list $x $y]
 }
 
-# the tile pins that the RTL wires to scan_in[0] to scan_in[31], found before placement buffers them
+# the tile pins that the RTL wires to scan_out[0] to scan_out[31], found before placement buffers them
 proc top_chain_targets {block} {
   set targets {}
   for {set chain 0} {$chain < 32} {incr chain} {
-    lappend targets [list $chain [block_pin_of_port $block scan_in\[$chain\]]]
+    set net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set driver "NULL"
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          set driver $iterm
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_stitch: scan_out\[$chain\] is not driven by a block pin"
+    }
+    lappend targets [list $chain $driver]
   }
   return $targets
 }
@@ -138,7 +124,9 @@ proc centre_of {flops} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# chains 0 to 31 take equal parts of the core flops, each part led to the tile pin nearest it; chain 32 the fabric flops
+# chains 0 to 31 take equal parts of the core flops, each part behind the tile chain nearest it; chain 32 the
+# fabric flops. the tile chains keep the scan_in ports that the RTL gives them, so that the tiles' inputs stay
+# as synthesized, and the top's part follows the tile's scan output to the scan_out port.
 proc stitch_top_chains {block flops chain_pins} {
   set fabric [dict create]
   # the timer escapes brackets in names, the database does not
@@ -204,14 +192,13 @@ proc stitch_top_chains {block flops chain_pins} {
     lassign $item chain pin
     set chain_flops [lindex $parts $part]
     set ordered [serpentine_order $chain_flops $::scan_column_width]
-    # the columns run west to east, so a part east of its tile pin is walked the other way
-    if {[lindex $pins $chain 0] < [lindex $centres $part 0]} {
+    # the columns run west to east, so a part west of its tile pin is walked the other way
+    if {[lindex $pins $chain 0] > [lindex $centres $part 0]} {
       set ordered [lreverse $ordered]
     }
-    set last [link_chain $block [port_net $block scan_in\[$chain\]] $ordered]
-    $pin disconnect
-    $pin connect $last
-    puts [format "scan chain %d: %d flops ahead of %s/%s, %.0f um from their centre" $chain [llength $chain_flops] \
+    set last [link_chain $block [$pin getNet] $ordered]
+    drive_port $block scan_out\[$chain\] $last
+    puts [format "scan chain %d: %d flops behind %s/%s, %.0f um from their centre" $chain [llength $chain_flops] \
       [[$pin getInst] getName] [[$pin getMTerm] getName] [expr {[lindex $distance $part $chain] / [$block getDbUnitsPerMicron]}]]
   }
 

@@ -10,7 +10,7 @@ $(BUILD)/mti_top/6_cts.hash: $(BUILD)/mti_top/5_place.odb $(FLOW_DIR)/clock_top.
 $(BUILD)/mti_top/6_cts.odb: $(BUILD)/mti_top/6_cts.hash
 	$(call layout,mti_top,$(FLOW_DIR)/clock_top.tcl,6_cts,$(TOP_LAYOUT_SETTINGS))
 
-$(BUILD)/mti_top/7_global_route.hash: $(BUILD)/mti_top/6_cts.odb $(FLOW_DIR)/global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+$(BUILD)/mti_top/7_global_route.hash: $(BUILD)/mti_top/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/repair_limits.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
 	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
 
 $(BUILD)/mti_top/7_global_route.odb: $(BUILD)/mti_top/7_global_route.hash
@@ -22,7 +22,13 @@ $(BUILD)/mti_top/8_route.hash: $(BUILD)/mti_top/7_global_route.odb $(FLOW_DIR)/r
 $(BUILD)/mti_top/8_route.odb: $(BUILD)/mti_top/8_route.hash
 	$(call layout,mti_top,$(FLOW_DIR)/route.tcl,8_route,$(TOP_LAYOUT_SETTINGS))
 
-$(BUILD)/mti_top/9_final.hash: $(BUILD)/mti_top/8_route.odb $(FLOW_DIR)/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+$(BUILD)/mti_top/8_eco.hash: $(BUILD)/mti_top/8_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair_limits.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
+
+$(BUILD)/mti_top/8_eco.odb: $(BUILD)/mti_top/8_eco.hash
+	$(call layout,mti_top,$(FLOW_DIR)/eco.tcl,8_eco,$(TOP_LAYOUT_SETTINGS))
+
+$(BUILD)/mti_top/9_final.hash: $(BUILD)/mti_top/8_eco.odb $(FLOW_DIR)/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
 	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
 
 $(BUILD)/mti_top/9_final.odb: $(BUILD)/mti_top/9_final.hash
