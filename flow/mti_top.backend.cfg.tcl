@@ -37,10 +37,11 @@ set layer_adjustment 0.20
 # channels beside the tiles' pin columns, by one to three tracks on each edge where free tracks
 # remained. the top's cells are sparse (7% utilization), so every layer keeps half the reserve.
 set layer_adjustments {M2-M7 0.10}
-# with that reserve the router stops at about 30 edges one track over it, each with free tracks
-# left, at the tiles' pin columns and over cache SRAM 1. detailed routing may start with up to this
-# many such tracks, never with an edge short of tracks.
-set route_overflow_reserve 60
+# with that reserve the router stops at 25 to 70 edges one track over it, each with free tracks
+# left, at the tiles' pin columns and over the cache SRAMs. a layout with 25 such tracks routed in
+# detail without a violation in two minutes. detailed routing may start with up to this many such
+# tracks, about one in 90,000 of the die's, never with an edge short of tracks.
+set route_overflow_reserve 200
 # the full design repair on the global routes buffers some 44,000 nets into or over the tiles and
 # crowds the band, so only nets that break a slew or capacitance limit are repaired there.
 set route_design_repair limits
