@@ -301,9 +301,60 @@ test named in the last column is a run of the top testbench unless the row says 
      - The first global route of the top overflowed at the band's south edge above the
        broadcast repeater registers, where up to 169% of what detailed routing can fill was
        asked for.
-     - Partly fixed. The repeater registers are spread along the cache SRAM row and the
-       design repair on the routes is limited to the nets that break a limit, which leaves 319
-       tracks over cache SRAM 5. The remaining fix is one repeater copy per group of four
-       tiles in the RTL.
-     - global route of the top (open), run record *Top global route on the routed tile's
-       views*
+     - The repeater registers are spread along the cache SRAM row, the design repair on the
+       routes is limited to the nets that break a limit, and every layer of the top keeps a
+       routing reserve of 0.10 instead of 0.20. The router then stops with 25 to 70 edges
+       one track over the reserve, each with free tracks, and detailed routing closes without
+       a violation. The repeater copies per group of four tiles were not needed.
+     - global and detailed route of the top, run record *Top layout to GDS and sign-off*
+   * - DR-33
+     - high
+     - A miss of key K times out under base A, its ray completes and base B is applied. A new
+       ray misses K, and the late block of A arrives first, matches the new miss and is cached
+       as valid. A core reset followed by a new base did the same.
+     - The miss unit counts the requests that no return has answered, through a core reset
+       alone. A new base, a flush and the first load after a core reset wait until the count
+       is zero, so a late block always arrives before the base it was requested with is
+       replaced.
+     - ``base`` (late blocks of the old mesh after a base change), ``core_reset`` (the same
+       across a core reset, with a new base and with base 0)
+   * - DR-34
+     - medium
+     - The held configuration and the counter snapshots had synchronous resets, so a reset of
+       one domain could move a word that the other was sampling. A core reset inside a
+       counter read's wait state returned 0 while the snapshot held 215.
+     - Neither word has a reset. The held configuration is written only with a request
+       toggle, from registers that do reset, and a counter reads zero until the first
+       SNAPSHOT write after a reset of either domain.
+     - two assertions in the slave and the core, ``fabric_reset`` (resets right after base
+       writes), ``core_reset`` (a reset inside a read's wait state)
+   * - DR-35
+     - medium
+     - The plan gave the top's static drop analysis the SRAMs' power alone, 20.4 mW, and none
+       for the sixteen tiles, which hold 416,000 of about 433,000 cells.
+     - The sign-off adds each tile's power from its own run (13.83 mW, 221 mW for sixteen) to
+       every instance, which its power report states.
+     - ``ir`` of the top's sign-off
+   * - DR-36
+     - medium
+     - The flow held ``test_mode`` at 0, and its timer gives a constant net no slew, so the
+       ``test_mode`` tree to the clock gates went unrepaired and reached 588 ps of slew in
+       sign-off against 320 ps.
+     - The top's flow leaves ``test_mode`` free, with a multicycle path of ten core periods
+       like ``scan_en``, since both change only at the shift period.
+     - ``electrical`` of the top's sign-off
+   * - DR-37
+     - medium
+     - The top's flops were stitched ahead of each tile's chain, so the 32 tile scan inputs
+       differed from the synthesized netlist and the sign-off's equivalence failed.
+     - The tile chains keep the scan_in ports of the RTL, and each share of the top's flops
+       follows its tile's scan output.
+     - ``equiv`` and ``rtl`` of the top's sign-off, the floorplan check's chain trace
+   * - DR-38
+     - medium
+     - The record files, 6 um wide, were crossed by one core strap of each net, and the
+       sign-off's drop analysis fed each through one via and 1.8 um of its M4 pin: 4.9% of
+       drop against the top's 2.5%.
+     - The record files get a macro grid with M5 straps of their own at 1.08 um, joined to
+       the M6 straps, and the core straps end at their edges.
+     - ``ir`` of the top's sign-off

@@ -192,8 +192,11 @@ interface specification. At power-up software brings the macro up in this order:
 The traversal unit must not send rays between steps 1 and 5, although ``ray_ready`` is
 high, because they would fetch from address 64 x key. After a core reset alone the macro
 reloads the base and TIMEOUT from its AHB-Lite registers by itself and raises ``ray_ready``
-once the reload has been applied, so no write is needed. The base must then not change until
-every request accepted before the reset has been answered. After a fabric reset alone software writes TIMEOUT, BASE_LO and BASE_HI again.
+once the reload has been applied, so no write is needed. The reload waits until every fetch
+request accepted before the reset has been answered, so the L1 must still deliver those blocks
+after the reset. A request that the L1 has lost keeps ``ray_ready`` low until both
+resets are applied together. After a fabric reset alone software writes TIMEOUT, BASE_LO and
+BASE_HI again. Counter registers then read zero until the next SNAPSHOT write.
 
 Scan
 ----

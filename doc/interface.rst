@@ -98,7 +98,9 @@ A request is issued only for a leaf that passed the footprint test, a depth-0 ra
 triangle included, and that missed in the cache. ``fetch_req_addr`` is (base + 64 key) mod 2^48
 for the leaf key of a miss, where base is the core's leaf table base. Requests are issued in
 the order in which leaves become misses, at most one per cycle, and up to eight misses are held
-at a time. Two misses of one key issue two requests for the same address.
+at a time. Two misses of one key issue two requests for the same address. The macro counts the
+requests that no return has answered yet, whether their misses are still outstanding or have
+timed out, and it issues no further request while 255 are unanswered.
 
 Fetch return port
 ~~~~~~~~~~~~~~~~~
@@ -157,7 +159,8 @@ address name         access reset       contents
 
 The counters count in the core domain, are 32 bits wide, wrap, and clear on a core reset. An
 event is counted one cycle after it occurs, and CYCLES is zero in the first cycle after the
-core reset ends. A counter register returns the value captured by the last snapshot.
+core reset ends. A counter register returns the value captured by the last snapshot, or zero
+when no snapshot has been taken since the last reset of either domain.
 LEAF_LAT_MAX counts from the cycle in which a cached leaf pops to the first cycle in which
 its ray's tmax register holds the result, and it saturates at 63. BASE_HI reads the committed
 high word and BASE_LO the staged low word, so after a BASE_LO write that no BASE_HI write has
@@ -194,24 +197,27 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A write of BASE_HI, of TIMEOUT, or of CTRL with bit 0 set copies the committed base, the
-TIMEOUT register, a flush flag and a base-commit flag into held registers and toggles a
-request to the core. The write itself completes without a wait state. The core loads the held
-registers when its synchronized request differs from its acknowledge, and then makes the
-acknowledge equal. A further configuration write while a transfer is pending (STATUS[2]) is
-held with ``ahb_hreadyout`` low until the core has acknowledged, so the held registers do not
-change under a load, and every load is applied in the order of its writes. A BASE_HI load
-carries the base-commit flag, a CTRL load the flush flag, and all loads carry the TIMEOUT
-register. A load that applies at once reaches the core about four core cycles after the write
-completes.
+TIMEOUT register, a flush flag and a base-commit flag into held registers and toggles a request
+to the core. The held registers change only together with such a toggle. The write itself
+completes without a wait state. The core loads the held registers when its synchronized request
+differs from its acknowledge, and then makes the acknowledge equal. A further configuration
+write while a transfer is pending (STATUS[2]) is held with ``ahb_hreadyout`` low until the core
+has acknowledged, so the held registers do not change under a load, and every load is applied
+in the order of its writes. A BASE_HI load carries the base-commit flag, a CTRL load the flush
+flag, and all loads carry the TIMEOUT register. A load that applies at once reaches the core
+about four core cycles after the write completes.
 
-In the core a load that carries a new base or the flush flag waits until no ray is in flight.
+In the core a load that carries a new base or the flush flag waits until no ray is in flight
+and every fetch request that the macro has issued has been answered by a return, matched or
+dropped. A block that comes back late therefore always reaches the macro before a new base
+applies. The first load after a core reset waits in the same way, whatever its base.
 ``ray_ready`` is low from the cycle in which such a load is seen until it is applied, and every
 cache line is invalidated in the cycle it is applied. Any other load is applied at once. A
 configuration write that follows a base change or a flush therefore stalls the bus until every
-ray in flight has finished, which depends on ``res_ready`` and on the L1. The core holds
-only one load that waits for idle, and it does not acknowledge a later one until that load
-has been applied. A ray can still be accepted in the cycle in which a base change is taken,
-before ``ray_ready`` falls, and it finishes with the old base.
+ray in flight has finished and every request has been answered, which depends on ``res_ready``
+and on the L1. The core holds only one load that waits for idle, and it does not acknowledge a
+later one until that load has been applied. A ray can still be accepted in the cycle in which a
+base change is taken, before ``ray_ready`` falls, and it finishes with the old base.
 
 Snapshot transfer
 ~~~~~~~~~~~~~~~~~
@@ -253,8 +259,9 @@ gives the outcome, or states that the order is free.
        DROPPED.
    * - a return after its miss timed out
      - It completes the oldest outstanding miss of the same key if there is one, or is
-       dropped and counted otherwise. The later miss then takes this block, and its own
-       return may be dropped in turn.
+       dropped and counted otherwise. Such a miss was issued under the same base, because a
+       base change waits for every return, so the block is the right one. The later miss
+       then takes this block, and its own return may be dropped in turn.
    * - a return matched in the cycle in which its miss times out
      - The time-out is taken and the return does not match that miss. Several misses that
        reach their time-out together complete one per cycle, lowest entry first, and one that
@@ -262,16 +269,25 @@ gives the outcome, or states that the order is free.
    * - a base change or flush with rays in flight
      - Rays accepted before ``ray_ready`` falls finish with the old base and the old cache
        contents, with their fills written as usual. The new base and the invalidation apply
-       together in one cycle with no ray in flight, and later rays fetch with the new
-       base from an empty cache.
+       together in one cycle with no ray in flight and no fetch request unanswered, so later
+       rays fetch with the new base from an empty cache, and no block requested before the
+       change can fill it.
    * - a TIMEOUT change with misses outstanding
      - The new value applies at once to all outstanding misses, and each times out as soon
        as its wait reaches the new value.
    * - counter reads during a core reset
-     - The counters and the snapshot registers clear with the core, so a counter read while
-       STATUS[0] is set returns zero, and a SNAPSHOT write in that time completes without a
-       capture. A read that falls within a few cycles of the reset taking effect, before
-       STATUS[0] is set, can return any mix of the bits of the last snapshot and zero.
+     - The snapshot registers keep their contents through a core reset, but from the cycle in
+       which the slave sees STATUS[0] every counter register reads zero until the first
+       SNAPSHOT write after the reset. A SNAPSHOT write while STATUS[0] is set completes
+       without a capture. A read that falls within a few cycles of the reset taking effect,
+       before STATUS[0] is set, returns the last snapshot.
+   * - transfers while the core is held in reset
+     - No transfer waits for the core. A configuration write updates the fabric registers
+       and the reload carries it, a SNAPSHOT write does nothing, and a counter read returns
+       zero, each with the wait states of Bus timing. A counter read behind a SNAPSHOT write,
+       or a configuration write behind another, that still waits for the acknowledge when the
+       reset takes effect ends one cycle after the slave sees STATUS[0], at most seven
+       ``fabric_clk`` cycles after ``core_rst_n`` falls.
    * - back-to-back configuration writes
      - The second write waits with ``ahb_hreadyout`` low until the core has acknowledged the
        first. Both loads are applied, in order, and none is merged or lost.
@@ -281,7 +297,8 @@ gives the outcome, or states that the order is free.
      - The write completes and updates the fabric registers. A load sent before the fabric
        sees the reset is lost with the reset, a write while STATUS[0] is set or while the
        reload is due sends nothing, and the reload then carries the fabric registers. A write
-       after the reload has been sent waits for its acknowledge. In every case the core ends
+       after the reload has been sent waits for its acknowledge, which comes only once the
+       reload has been applied. In every case the core ends
        with the fabric registers loaded, and a flush absorbed in this way is not sent, since
        the reset has emptied the cache.
    * - a configuration write that meets a fabric reset
@@ -289,9 +306,13 @@ gives the outcome, or states that the order is free.
        which ``fabric_rst_n`` is sampled low normally reaches the core, and one that
        completes at the edge just before it is lost. With a late synchronizer the first can
        go either way, but the core ends with either its old copy or the new value, never a
-       mix.
+       mix, because the held registers keep their value through the fabric reset.
    * - a fabric reset while a base change or flush waits for idle
-     - The core keeps the waiting load and applies it when no ray is in flight.
+     - The core keeps the waiting load and applies it when no ray is in flight and every
+       fetch request has been answered.
+   * - a fabric reset while the core waits for its reload after a core reset
+     - The slave arms the reload again when its reset ends, sees the core not loaded, and
+       sends the reload with its reset values, so ``ray_ready`` rises without any write.
    * - a snapshot pending across a core reset
      - It completes as soon as the fabric sees STATUS[0], and all counter registers read
        zero until a SNAPSHOT write after the reset.
@@ -314,39 +335,43 @@ the reset takes effect. The reset then
 
 * drops every ray in flight and every queued hit record without returning them,
 * withdraws ``res_valid`` and ``fetch_req_valid`` without a transfer,
-* forgets every miss, so a return for a request accepted before the reset can match only a
-  miss issued after it,
+* forgets every miss, but keeps the count of fetch requests that no return has answered,
 * invalidates every cache line,
-* clears every counter and snapshot register,
+* clears every counter, while the snapshot registers keep their contents,
 * returns the core configuration to base 0 and TIMEOUT 4096 and marks it not loaded.
 
 The fabric domain keeps running. STATUS[0] is set two or three fabric cycles after the reset
 takes effect, and while the fabric sees the core in reset it holds its configuration and
-snapshot requests at zero, so both sides of each handshake restart equal. After the reset the
-slave reloads the core with its committed base and its TIMEOUT register, with the base-commit
-flag set and no flush, and ``ray_ready`` rises once that load has been applied, about 11 to
-15 core cycles after ``core_rst_n`` rises, depending on the phase of the two clocks. A return
-for a request accepted before the reset is dropped and counted, or, when a miss of the same
-key issued after the reset is outstanding, completes that miss.
+snapshot requests at zero, so both sides of each handshake restart equal, and every counter
+register reads zero until the next SNAPSHOT write. After the reset the slave reloads the core
+with its committed base and its TIMEOUT register, with the base-commit flag set and no flush.
+The reload is applied like a base change, once every fetch request accepted before the reset
+has been answered, so a return for such a request is always dropped and counted. ``ray_ready``
+rises once the reload has been applied, about 13 to 17 core cycles after ``core_rst_n`` rises
+when no request is unanswered, depending on the phase of the two clocks. A return that the L1
+has lost keeps ``ray_ready`` low after a core reset until both resets are applied together.
 
-Both resets together, as at power-up, end in the same reload. The core is then loaded with
-the fabric's reset values (base 0, TIMEOUT 4096) and ``ray_ready`` rises without any write.
-Rays must therefore not be sent until the leaf table base has been written, or they fetch
-from address 64 key.
+Both resets together, as at power-up, end in the same reload. They also clear the count of
+unanswered requests, which is cleared in no other way. The core is then loaded with the
+fabric's reset values (base 0, TIMEOUT 4096) and ``ray_ready`` rises without any write, in
+either order of release. Rays must therefore not be sent until the leaf table base has been
+written, or they fetch from address 64 key.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 ``fabric_rst_n`` resets the slave and the fabric registers (BASE_LO, BASE_HI and TIMEOUT to
-their reset values). BASE_HI and TIMEOUT reset one ``fabric_clk`` edge after the others, so a
-load that the core has already begun to take never samples them while they change. A transfer
-in progress is abandoned. The core keeps its configuration, its counters and all rays, misses
+their reset values). The held registers that the core loads from are not reset, so a load that
+the core has already begun to take never samples them while they change. A transfer in
+progress is abandoned. The core keeps its configuration, its counters and all rays, misses
 and fetches in flight, and the ports on ``core_clk`` are not affected. While the core sees the
 fabric reset it ignores the configuration and snapshot requests, and when the fabric reset ends
 it makes its acknowledges equal to the cleared requests without a load or a capture. The fabric
-registers then no longer read back the configuration in use. The next configuration load
-carries the fabric's TIMEOUT register, which is 4096 unless it has been written since, so
-software writes every configuration register again after a fabric reset.
+registers then no longer read back the configuration in use, and the counter registers read
+zero until the next SNAPSHOT write. The next configuration load carries the fabric's TIMEOUT
+register, which is 4096 unless it has been written since, so software writes every
+configuration register again after a fabric reset. A fabric reset during the reload after a
+core reset does not lose it, because the slave sends the reload again once its own reset ends.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +398,7 @@ A transfer in the first fabric cycle after a fabric reset is served normally. A 
 the reset value of its register, except that STATUS reads zero in that first read, because
 its synchronizers start from zero, and is correct from the next transfer on. A configuration
 write completes without a wait state and is sent to the core, a SNAPSHOT write is sent and
-captured, and a counter read returns the snapshot kept in the core.
+captured, and a counter read returns zero.
 
 The slave still sees STATUS[0] for two or three fabric cycles after a core reset ends. A
 configuration write in that time completes without a wait state and is carried by the
@@ -389,23 +414,24 @@ Integration rules
   transfer, and it waits on the port while the block before it is still held (see Fetch
   return port), so up to 14 cycles pass from its first offer to its match. The L1's latency,
   from the edge at which a request is accepted to the first cycle in which its return is
-  offered, must therefore be at most TIMEOUT - 14 cycles. A late return can complete a newer
-  miss of the same key with a block that was read under an older base.
-* With TIMEOUT = 0 the L1 must never lose a request. A lost return keeps its ray in flight
-  until a core reset, and a base change or flush then never applies.
-* After a core reset the base must not be changed until every request accepted before the
-  reset has been answered, for the reason given above.
+  offered, must therefore be at most TIMEOUT - 14 cycles. A late return still carries the
+  right block, because a base change waits for it, but it can complete a newer miss of the
+  same key and make that miss's own return a dropped one.
+* The L1 must never lose a request. A lost return keeps a base change, a flush and the reload
+  after a core reset from being applied, so ``ray_ready`` stays low until both resets are
+  applied together, and with TIMEOUT = 0 it also keeps its ray in flight.
 * The leaf table base should be a multiple of 64, so that each block is one aligned L1 line.
   The macro does not check it.
 * The receivers of ``res_valid`` and ``fetch_req_valid`` must accept that a core reset
   withdraws them without a transfer, and treat the record or request as not sent.
-* Software does not read the counters while it resets the core, because a read that meets
-  the reset can return a mix of old and cleared bits.
 * Software polls STATUS[2] before a configuration write and STATUS[3] before a SNAPSHOT write
   to avoid stalling the bus. A configuration write behind a pending base change or flush waits
-  until every ray in flight has finished.
+  until every ray in flight has finished and every fetch request has been answered.
 * ``core_rst_n`` and ``fabric_rst_n`` pulses must last at least 8 cycles of the slower clock
   (20 ns), so that each domain sees the other's reset through its status synchronizer.
+  At power-up the two must be asserted together for at least as long, with both clocks
+  running, and the L1 must be reset with them or have answered every request by then, because
+  only both resets together clear the count of unanswered requests.
   ``core_rst_n`` may change at any time. ``fabric_rst_n`` is released on a ``fabric_clk``
   edge, as AHB-Lite requires.
 * ``test_mode`` and ``scan_en`` are low in functional mode. ``test_mode`` holds both resets

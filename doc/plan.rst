@@ -500,6 +500,14 @@ and the constants, and then waits in the same registers as the fill for the slot
 is freed when the fill's window starts, and the decoder in cycle 1 of that window. The cycles
 are given in Top pipeline.
 
+The miss unit also counts the requests accepted at the port that no return has answered yet,
+in 8 bits. A request counts from its acceptance, and any return, matched or dropped, answers
+one, so a request whose miss timed out stays counted until its block comes back. No new
+request is loaded into the request register from a count of 254 on. The count is kept through
+a core reset alone and cleared only while the core sees both resets together, as at power-up,
+because the returns of requests made before a core reset still arrive after it. The loads that
+wait for idle use it (Clocks, resets and modes).
+
 Hit tree
 ~~~~~~~~
 
@@ -711,14 +719,26 @@ handshake completes at the edge at which the reset takes effect. A clock gate th
 register with a reset has its enable forced on by the reset of its domain, so the register
 always sees its reset. ``test_mode`` forces every enable on.
 
-The core holds its own copy of the configuration, the leaf table base (48 bits) and TIMEOUT
-(16 bits), which reset to 0 and 4096. A load whose base differs from the current base, or
-that carries the flush flag, is applied only when no ray is in flight. ``ray_ready`` is held
-low from the cycle in which such a load is seen until it is applied, and every cache valid
-flop clears in the cycle it is applied. Any other load is applied at once. ``cfg_valid``
-clears on a core reset and sets with the first load after it, and ``ray_ready`` stays low
-while it is clear. The register map, the crossings and the behaviour of each reset are given
-in the interface specification.
+The words that cross between the domains under a handshake, the held configuration in the
+fabric and the counter snapshots in the core, have no reset, so that a reset of one domain
+never moves a word that the other may be sampling. The held configuration is written only
+with a request toggle, from the slave's registers, which do reset, and a counter register
+reads zero until the first snapshot after a reset of either domain, so what the core loads
+and what a counter read returns never depend on their state at power-up. The core's synchronizer of the fabric
+reset is not reset by the core reset, so that the miss unit can tell both resets together
+from a core reset alone.
+
+The core holds its own copy of the configuration, the leaf table base (48 bits) and TIMEOUT (16
+bits), which reset to 0 and 4096. A load whose base differs from the current base, or that
+carries the flush flag, is applied only when no ray is in flight and no fetch request is
+unanswered, so every block that comes back late arrives before the base it was requested with
+is replaced, and is dropped or fills a miss of that base. The first load after a core reset waits in the
+same way whatever its base, because the core's reset base need not be the base of the requests
+still out. ``ray_ready`` is held low from the cycle in which such a load is seen until it is
+applied, and every cache valid flop clears in the cycle it is applied. Any other load is
+applied at once. ``cfg_valid`` clears on a core reset and sets with the first load after it,
+and ``ray_ready`` stays low while it is clear. The register map, the crossings and the
+behaviour of each reset are given in the interface specification.
 
 Constraints
 -----------
@@ -757,12 +777,13 @@ The scan ports are sampled only while ``scan_en`` is high and read only by the t
 flow constraints cut their setup paths outside shift mode and keep their hold checks.
 ``scan_en`` and ``test_mode`` come registered from the SM's test controller at the south edge
 and leave 80% of the cycle to the buffer tree across the die. Both sign-off modes hold them by
-case analysis, and the flow holds ``test_mode`` at 0, because it only opens clock gates and
-holds resets and SRAM enables, which the shift mode times at 10 ns. The flow leaves ``scan_en``
-free, so that the shift paths get hold repair. It changes only in test, where both clocks run at
-the shift period, so the top's flow constraints give its setup paths ten core periods (a
-multicycle path of 10 for setup and 9 for hold, which keeps hold on the launching edge).
-Without it the flow timed the enable's tree to the far tiles at 1 ns and missed by 63 ps.
+case analysis. The top's flow leaves both free, so that the shift paths get hold repair and
+both trees get slew repair, since the flow's timer gives a constant net no slew. They change only
+in test, where both clocks run at the shift period, so the top's flow constraints give their
+setup paths ten core periods (a multicycle path of 10 for setup and 9 for hold, which keeps hold
+on the launching edge). Without it the flow timed the ``scan_en`` tree to the far tiles at 1 ns
+and missed by 63 ps, and with ``test_mode`` held at 0 its tree to the clock gates reached 588 ps
+of slew in sign-off against the 320 ps limit.
 
 The tile budgets are the project's own. One set of repeater registers at the middle of the
 tiles' span (see Broadcast repeaters) drives every tile input, and its buffer trees reach the
@@ -1241,6 +1262,19 @@ and the bound E on every hit. The top testbench checks each record by tag in its
 slot). The sustained run reports ``tests_per_cycle``, which must be at least 16, and
 ``leaf_update_cycles_max``, which must not exceed 32.
 
+The reset and crossing rules have directed checks. In the base run, and twice in the
+core_reset run across a core reset, the L1 holds back the blocks of the old mesh until a ray
+of the new mesh has missed the same keys, and the new ray's record must match the model for
+the new mesh. The core_reset and fabric_reset runs bring the macro up with either reset
+released first, reset the fabric at several points of the reload after a core reset, and make
+configuration writes, SNAPSHOT writes and counter reads with the core in reset, each of which
+must end within 8 cycles. The core_reset run also resets the core while a base change waits
+for idle, and the first ray after the reset must fetch from the new base. Two assertions in the RTL check the crossings: the held
+configuration must not change from a request toggle until the core has taken the load or seen
+the fabric reset, and the snapshot words must not change in the cycle in which a counter read
+takes them. The fabric_reset run resets the fabric just after base writes, and the core_reset
+run resets the core inside a read's wait state, to give both a chance to fire.
+
 ``tests_per_cycle`` is 64 (R - 1) / C, where R is the number of results in the measuring
 window and C the number of cycles from its first to its last result.
 ``leaf_update_cycles_max`` is LEAF_LAT_MAX, read over AHB after a snapshot at the end of the
@@ -1258,7 +1292,7 @@ all eleven runs of the top testbench.
 level     caught, all     caught, control  survivors  run record
 ========= =============== ================ ========== =================
 mti_tile  28 of 30        19 of 20         3          *Tile mutants*
-mti_top   29 of 30        16 of 20         5          *Top mutants*
+mti_top   29 of 30        17 of 20         4          *Top mutants*
 ========= =============== ================ ========== =================
 
 The check does not prove any survivor unused within its limits, so each stays listed, and its
@@ -1285,8 +1319,10 @@ inverted                                 that passes the inside test abs(V) <= a
 At the top, the first run left nine survivors. Four of them led to new checks in the bench: a
 ``rounding`` case in the ``tmax`` run that moves a vertex within 2^13 of a step of y, a drain
 to idle and a TIMEOUT write after the fabric reset in ``fabric_reset``, and a core reset with
-deep rays stalled in mid-traversal in ``core_reset``. The five survivors change no port
-behaviour.
+deep rays stalled in mid-traversal in ``core_reset``. A later run caught a fifth, a reset term
+of ``pending_valid`` removed, once the first load after a core reset waited like a base change,
+with a core reset while a base change waits for idle in ``core_reset``. The four survivors
+change no port behaviour.
 
 ======================================== ===================================================
 survivor                                 why no port behaviour changes
@@ -1299,9 +1335,6 @@ stack entry's path at accept inverted    writes before it is read. Entry 0 at ac
                                          to the level -2 entry, whose path is ignored.
 91, the write of entry 2 on a node step  At any node step the top entry is at level 1 or
 that pops and pushes                     below, so the stack holds at most two entries.
-96, a reset term of ``pending_valid``    A synchronized core reset lasts at least 20 cycles,
-removed                                  and the apply condition clears ``pending_valid`` at
-                                         its second edge anyway.
 ======================================== ===================================================
 
 The project's own checks cover what the sign-off does not measure (run record *Project checks

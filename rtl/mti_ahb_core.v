@@ -2,6 +2,7 @@ module mti_ahb_core (
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         fabric_rst_raw_n,
+  output wire         fabric_rst_sync_n,
 
   input  wire         cfg_req,
   input  wire [47:0]  cfg_held_base,
@@ -18,6 +19,7 @@ module mti_ahb_core (
   output reg          core_idle_flag,
 
   input  wire         core_idle,
+  input  wire         fetch_idle,
   output reg          cfg_valid,
   output reg          cfg_hold,
   output reg          cfg_clear,
@@ -38,13 +40,14 @@ module mti_ahb_core (
   localparam [15:0] TIMEOUT_RESET = 16'd4096;
 
   // synchronizers from the fabric domain
-  wire fabric_rst_sync_n;
   wire cfg_req_sync;
   wire snap_req_sync;
 
+  // not cleared by the core reset, so that the fetch unit can tell a power-up reset, with both
+  // resets seen together, from a core reset alone
   mti_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_fabric_rst_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (fabric_rst_raw_n),
     .q     (fabric_rst_sync_n)
   );
@@ -113,7 +116,9 @@ module mti_ahb_core (
   end
 
   // apply
-  wire needs_idle = pending_flush | (pending_commit & (pending_base != cfg_base));
+  // the first load after a core reset waits like a base change, because fetch requests made
+  // before the reset can still be answered
+  wire needs_idle = pending_flush | (pending_commit & (pending_base != cfg_base)) | ~cfg_valid;
   wire apply_now = pending_valid & ~cfg_hold & ~needs_idle;
   wire apply = apply_now | cfg_clear;
 
@@ -139,7 +144,7 @@ module mti_ahb_core (
     if (!core_rst_n)
       cfg_clear <= 1'b0;
     else
-      cfg_clear <= cfg_hold & ~cfg_clear & core_idle;
+      cfg_clear <= cfg_hold & ~cfg_clear & core_idle & fetch_idle;
   end
 
   always @(posedge core_clk) begin
@@ -205,10 +210,10 @@ module mti_ahb_core (
           count <= count + 32'd1;
       end
 
+      // no reset: a core reset must not move a snapshot that a fabric read may be taking, and the
+      // slave reads zero until the first capture after the reset
       always @(posedge core_clk) begin
-        if (!core_rst_n)
-          snapshot <= 32'd0;
-        else if (snap_seen)
+        if (snap_seen)
           snapshot <= count;
       end
 
@@ -228,12 +233,20 @@ module mti_ahb_core (
   end
 
   always @(posedge core_clk) begin
-    if (!core_rst_n)
-      leaf_lat_max_snapshot <= 6'd0;
-    else if (snap_seen)
+    if (snap_seen)
       leaf_lat_max_snapshot <= leaf_lat_max;
   end
 
   assign snap_counters[287:256] = {26'd0, leaf_lat_max_snapshot};
+
+  // the held words must not move from a request toggle until the core has taken the load or let it
+  // go, a fabric reset included. $past follows the raw request through the three synchronizer flops
+  assert property (@(posedge core_clk)
+    !((core_rst_n === 1'b1) && ($past(core_rst_n) === 1'b1)
+      && (($past(cfg_req) !== $past(cfg_ack)) || ($past(cfg_req, 2) !== $past(cfg_ack))
+          || ($past(cfg_req, 3) !== $past(cfg_ack)) || ($past(cfg_req, 4) !== $past(cfg_ack)))
+      && ({cfg_held_base, cfg_held_timeout, cfg_held_flush, cfg_held_commit}
+          !== $past({cfg_held_base, cfg_held_timeout, cfg_held_flush, cfg_held_commit}))))
+    else $error("held configuration changed while the core could be loading it");
 
 endmodule

@@ -109,7 +109,10 @@ module mti_ahb_slave (
 
   // configuration and snapshot handshakes
   reg reload_armed;
+  reg snapshot_taken;
   reg [31:0] base_lo;
+  reg [47:0] committed_base;
+  reg [15:0] timeout_value;
 
   wire cfg_pending = cfg_req ^ cfg_ack_sync;
   wire snap_pending = snap_req ^ snap_ack_sync;
@@ -183,6 +186,12 @@ module mti_ahb_slave (
     end
   end
 
+  // a counter read takes the snapshot at the end of its wait state, so the words must not move in it
+  assert property (@(posedge fabric_clk)
+    !((fabric_rst_n === 1'b1) && (read_capture === 1'b1) && (dp_counter_read === 1'b1)
+      && (snap_counters !== $past(snap_counters))))
+    else $error("counter snapshot changed while a read was taking it");
+
   // read data
   wire [3:0] counter_select = dp_index[3:0] - 4'd8;
   wire [31:0] counter_value = snap_counters[32 * counter_select +: 32];
@@ -193,10 +202,10 @@ module mti_ahb_slave (
     case (dp_index)
       REG_ID:      read_value = ID_VALUE;
       REG_BASE_LO: read_value = base_lo;
-      REG_BASE_HI: read_value = {16'd0, cfg_held_base[47:32]};
-      REG_TIMEOUT: read_value = {16'd0, cfg_held_timeout};
+      REG_BASE_HI: read_value = {16'd0, committed_base[47:32]};
+      REG_TIMEOUT: read_value = {16'd0, timeout_value};
       REG_STATUS:  read_value = {28'd0, status_value};
-      default:     read_value = dp_counter_read ? counter_value : 32'd0;
+      default:     read_value = (dp_counter_read & snapshot_taken) ? counter_value : 32'd0;
     endcase
   end
 
@@ -208,44 +217,43 @@ module mti_ahb_slave (
   end
 
   // register writes
+  wire base_write = write_done & (dp_index == REG_BASE_HI);
+  wire timeout_write = write_done & (dp_index == REG_TIMEOUT);
+  wire [47:0] base_next = base_write ? {ahb_hwdata[15:0], base_lo} : committed_base;
+  wire [15:0] timeout_next = timeout_write ? ahb_hwdata[15:0] : timeout_value;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      base_lo <= 32'd0;
+      committed_base <= 48'd0;
+      timeout_value <= TIMEOUT_RESET;
+    end else begin
+      if (write_done && dp_index == REG_BASE_LO)
+        base_lo <= ahb_hwdata;
+      committed_base <= base_next;
+      timeout_value <= timeout_next;
+    end
+  end
+
+  // the held copy is written only together with a request toggle and has no reset, so a load that
+  // the core is taking never sees it move, a fabric reset included
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n && (cfg_send || reload_send)) begin
+      cfg_held_base <= base_next;
+      cfg_held_timeout <= timeout_next;
+      cfg_held_flush <= cfg_send & (dp_index == REG_CTRL);
+      cfg_held_commit <= reload_send | (dp_index == REG_BASE_HI);
+    end
+  end
+
+  // counters read zero until the first snapshot after a reset of either domain
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n)
-      base_lo <= 32'd0;
-    else if (write_done && dp_index == REG_BASE_LO)
-      base_lo <= ahb_hwdata;
-  end
-
-  // the held registers reset one cycle after the request flop, so a load that
-  // the core started before it saw the fabric reset never samples them changing
-  reg held_rst_n;
-
-  always @(posedge fabric_clk) begin
-    held_rst_n <= fabric_rst_n;
-  end
-
-  always @(posedge fabric_clk) begin
-    if (!held_rst_n) begin
-      cfg_held_base <= 48'd0;
-      cfg_held_timeout <= TIMEOUT_RESET;
-    end else if (write_done) begin
-      if (dp_index == REG_BASE_HI)
-        cfg_held_base <= {ahb_hwdata[15:0], base_lo};
-      if (dp_index == REG_TIMEOUT)
-        cfg_held_timeout <= ahb_hwdata[15:0];
-    end
-  end
-
-  always @(posedge fabric_clk) begin
-    if (!held_rst_n) begin
-      cfg_held_flush <= 1'b0;
-      cfg_held_commit <= 1'b0;
-    end else if (reload_send) begin
-      cfg_held_flush <= 1'b0;
-      cfg_held_commit <= 1'b1;
-    end else if (cfg_send) begin
-      cfg_held_flush <= (dp_index == REG_CTRL);
-      cfg_held_commit <= (dp_index == REG_BASE_HI);
-    end
+      snapshot_taken <= 1'b0;
+    else if (core_in_reset)
+      snapshot_taken <= 1'b0;
+    else if (snap_send)
+      snapshot_taken <= 1'b1;
   end
 
   // request flops

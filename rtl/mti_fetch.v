@@ -1,6 +1,7 @@
 module mti_fetch (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         fabric_rst_sync_n,
   input  wire         test_mode,
 
   input  wire [47:0]  cfg_base,
@@ -34,6 +35,8 @@ module mti_fetch (
   output wire [4:0]   fetched_slot,
   output wire         timeout_valid,
   output wire [4:0]   timeout_slot,
+
+  output wire         fetch_idle,
 
   output wire         ev_fetch,
   output wire         ev_dropped,
@@ -118,8 +121,14 @@ module mti_fetch (
     end
   end
 
+  // requests accepted at the port and not yet answered by any return. no new request is loaded
+  // from 254 on, so the one already in the request register still fits
+  reg  [7:0] open_requests;
+  wire       open_full = &open_requests[7:1];
+  wire       request_due = (|is_waiting) & ~open_full;
+
   wire accepted = fetch_req_valid & fetch_req_ready;
-  wire load_request = (~fetch_req_valid | fetch_req_ready) & (|is_waiting);
+  wire load_request = (~fetch_req_valid | fetch_req_ready) & request_due;
   wire take_return = match_valid & (|candidates);
 
   assign match_found = |candidates;
@@ -168,20 +177,18 @@ module mti_fetch (
     end
   endfunction
 
-  wire any_waiting = |is_waiting;
-
   always @(posedge clk) begin
     if (!rst_n) begin
       for (i = 0; i < 8; i = i + 1)
         state[i] <= FREE;
       fetch_req_valid <= 1'b0;
     end else begin
-      fetch_req_valid <= fetch_req_ready ? any_waiting : (fetch_req_valid | any_waiting);
+      fetch_req_valid <= fetch_req_ready ? request_due : (fetch_req_valid | request_due);
       for (i = 0; i < 8; i = i + 1) begin
         if (fetch_req_ready)
-          state[i] <= next_state(state[i], i[2:0], any_waiting, fetch_req_valid);
+          state[i] <= next_state(state[i], i[2:0], request_due, fetch_req_valid);
         else
-          state[i] <= next_state(state[i], i[2:0], ~fetch_req_valid & any_waiting, 1'b0);
+          state[i] <= next_state(state[i], i[2:0], ~fetch_req_valid & request_due, 1'b0);
       end
     end
   end
@@ -202,6 +209,23 @@ module mti_fetch (
       end
     end
   end
+
+  // the count survives a core reset alone, so that the reload after it waits for the returns of
+  // requests made before it. only both resets together, as at power-up, clear it, and a return
+  // with nothing counted, which the integration rules forbid, leaves it at zero
+  wire request_sent = accepted & rst_n;
+  wire request_answered = match_valid & (open_requests != 8'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n && !fabric_rst_sync_n)
+      open_requests <= 8'd0;
+    else if (request_sent && !request_answered)
+      open_requests <= open_requests + 8'd1;
+    else if (request_answered && !request_sent)
+      open_requests <= open_requests - 8'd1;
+  end
+
+  assign fetch_idle = (open_requests == 8'd0);
 
   genvar g;
   generate

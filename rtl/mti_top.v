@@ -52,6 +52,8 @@ module mti_top #(
 
   // configuration, counters and the AHB-Lite slave
   wire        core_idle;
+  wire        fetch_idle;
+  wire        fabric_rst_sync_n;
   wire        cfg_valid;
   wire        cfg_hold;
   wire        cfg_clear;
@@ -83,7 +85,9 @@ module mti_top #(
     .core_clk          (core_clk),
     .core_rst_n        (rst_n),
     .fabric_rst_raw_n  (fabric_rst_active_n),
+    .fabric_rst_sync_n (fabric_rst_sync_n),
     .core_idle         (core_idle),
+    .fetch_idle        (fetch_idle),
     .cfg_valid         (cfg_valid),
     .cfg_hold          (cfg_hold),
     .cfg_clear         (cfg_clear),
@@ -298,6 +302,7 @@ module mti_top #(
   mti_fetch u_fetch (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .fabric_rst_sync_n (fabric_rst_sync_n),
     .test_mode        (test_mode),
     .cfg_base         (cfg_base),
     .cfg_timeout      (cfg_timeout),
@@ -324,6 +329,7 @@ module mti_top #(
     .fetched_slot     (fetched_slot),
     .timeout_valid    (timeout_valid),
     .timeout_slot     (timeout_slot),
+    .fetch_idle       (fetch_idle),
     .ev_fetch         (ev_fetch),
     .ev_dropped       (ev_dropped),
     .ev_timeout       (ev_timeout)

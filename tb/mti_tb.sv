@@ -197,17 +197,18 @@ module mti_tb;
   logic ret_fire = 1'b0;
   logic ray_ready_sampled = 1'b0;
 
+  // transfers count once the first reset has acted, since the ports are unknown or random before it
   always @(posedge core_clk) begin
-    ray_fire <= (ray_valid && ray_ready) === 1'b1;
+    ray_fire <= core_checks_on && (ray_valid && ray_ready) === 1'b1;
     ray_fire_data <= ray_data;
     ray_fire_value <= offer_value;
     ray_fire_mask <= offer_mask;
     ray_fire_index <= offer_index;
-    res_fire <= (res_valid && res_ready) === 1'b1;
+    res_fire <= core_checks_on && (res_valid && res_ready) === 1'b1;
     res_fire_data <= res_data;
-    req_fire <= (fetch_req_valid && fetch_req_ready) === 1'b1;
+    req_fire <= core_checks_on && (fetch_req_valid && fetch_req_ready) === 1'b1;
     req_fire_addr <= fetch_req_addr;
-    ret_fire <= (fetch_ret_valid && fetch_ret_ready) === 1'b1;
+    ret_fire <= core_checks_on && (fetch_ret_valid && fetch_ret_ready) === 1'b1;
     ray_ready_sampled <= ray_ready === 1'b1;
   end
 
@@ -305,6 +306,7 @@ module mti_tb;
   bit l1_withheld [longint];
   fetch_return_t l1_queue [$];
   longint withheld_request_cycle [$];
+  longint withheld_request_address [$];
   int l1_latency_min = 8;
   int l1_latency_max = 24;
   bit l1_reorder = 1'b0;
@@ -352,6 +354,21 @@ module mti_tb;
     entry.data = data;
     entry.bogus = bogus;
     l1_queue.push_back(entry);
+  endfunction
+
+  // answers every withheld request at once, ahead of the returns already queued
+  function automatic int l1_answer_withheld();
+    int count;
+    count = withheld_request_address.size();
+    while (withheld_request_address.size() > 0) begin
+      fetch_return_t entry;
+      entry.due = core_cycle;
+      entry.addr = withheld_request_address[$];
+      entry.data = l1_memory[withheld_request_address.pop_back()];
+      entry.bogus = 1'b1;
+      l1_queue.push_front(entry);
+    end
+    return count;
   endfunction
 
   // hit records by tag
@@ -447,6 +464,7 @@ module mti_tb;
       end else if (l1_withheld.exists(address)) begin
         withheld_requests++;
         withheld_request_cycle.push_back(core_cycle);
+        withheld_request_address.push_back(address);
       end else begin
         if (l1_corrupt_next > 0) begin
           logic [511:0] bad;
@@ -694,6 +712,52 @@ module mti_tb;
     core_rst_n = 1'b1;
     release_cycle = core_cycle;
     clear_counts();
+  endtask
+
+  // both resets, then one released well before the other
+  task automatic power_up(bit core_first, int gap_ns);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (12) @(negedge fabric_clk);
+    core_checks_on = 1'b1;
+    fabric_checks_on = 1'b1;
+    if (core_first) begin
+      #(0.37);
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      clear_counts();
+      #(gap_ns);
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+    end else begin
+      fabric_rst_n = 1'b1;
+      #(gap_ns + 0.37);
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      clear_counts();
+    end
+    wait_ray_ready(200, core_first ? "power-up with the core released first" : "power-up with the fabric released first");
+  endtask
+
+  // the pin has just fallen: drop the rays in flight once the reset acts, then release
+  task automatic hold_core_reset(int cycles);
+    wait_core_cycles(4);
+    flush_pending = 1'b1;
+    wait_core_cycles(cycles - 4);
+    #(0.41);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+  endtask
+
+  // ray_ready rises on its own after a reset
+  task automatic wait_ray_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!ray_ready_sampled && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!ray_ready_sampled) fail($sformatf("ray_ready still low %0d cycles after %s", limit, what));
   endtask
 
   function automatic void clear_counts();
@@ -1158,6 +1222,82 @@ module mti_tb;
     ahb_expect(ADDR_BASE_LO, case_base[1][31:0], "after the base change");
     ahb_expect(ADDR_BASE_HI, {16'b0, case_base[1][47:32]}, "after the base change");
     check_traffic_counters(0, 0);
+
+    late_return(1'b0, case_base[1]);
+  endtask
+
+  // a block of the old mesh that comes back after the base has changed, its miss either timed out
+  // or dropped by a core reset, must not fill the new mesh's miss of the same key
+  task automatic late_return(bit across_reset, logic [47:0] new_base);
+    int old_ray;
+    int new_ray;
+    int late;
+    int fetches_before;
+    logic [47:0] old_base;
+    old_ray = -1;
+    new_ray = -1;
+    for (int i = phase_first[0]; i < phase_first[0] + phase_size[0] && new_ray < 0; i++)
+      if (case_rays[i][29:28] == 1 && case_expect[i][8])
+        for (int j = phase_first[1]; j < phase_first[1] + phase_size[1]; j++)
+          if (case_rays[j][191:8] == case_rays[i][191:8] && case_expect[j][8]
+              && case_expect[j][92:9] != case_expect[i][92:9]) begin
+            old_ray = i;
+            new_ray = j;
+          end
+    if (new_ray < 0) fail("two_bases case has no depth-1 ray that hits both meshes differently");
+    old_base = case_base[0];
+    l1_memory.delete();
+    l1_withheld.delete();
+    withheld_request_address.delete();
+    l1_map(old_base, group_first[0], group_size[0], 1'b0);
+    l1_map(new_base, group_first[1], group_size[1], 1'b0);
+    for (int i = group_first[0]; i < group_first[0] + group_size[0]; i++)
+      if (case_keys[i][25:6] == case_rays[old_ray][27:8])
+        l1_withheld[longint'(old_base + {case_keys[i][25:0], 6'b0})] = 1'b1;
+    start(old_base, across_reset ? case_timeout : 300);
+
+    // the old mesh's leaves are withheld
+    if (across_reset) begin
+      offer_ray(old_ray, leaf_lost(old_ray), '1);
+      wait_core_cycles(60);
+      core_rst_n = 1'b0;
+      wait_core_cycles(16);
+      ahb_write(ADDR_BASE_LO, new_base[31:0]);
+      ahb_write(ADDR_BASE_HI, {16'b0, new_base[47:32]});
+      hold_core_reset(40);
+    end else begin
+      offer_ray(old_ray, leaf_lost(old_ray), '1);
+      wait_results();
+      ahb_write(ADDR_BASE_LO, new_base[31:0]);
+      ahb_write(ADDR_BASE_HI, {16'b0, new_base[47:32]});
+      wait_config_done();
+    end
+    if (withheld_request_address.size() == 0) fail("bench: no request of the old mesh was withheld");
+
+    // the new mesh's returns wait behind the late ones
+    l1_hold = 1'b1;
+    fetches_before = fetches_accepted;
+    fork
+      offer_ray(new_ray, with_fetched(new_ray, 1'b1), '1);
+      begin
+        int waited;
+        waited = 0;
+        while (fetches_accepted == fetches_before && waited < 200) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        wait_core_cycles(20);
+        late = l1_answer_withheld();
+        l1_hold = 1'b0;
+      end
+    join
+    wait_results();
+    while (l1_queue.size() > 0 || return_busy) @(negedge core_clk);
+    wait_core_cycles(10);
+    l1_withheld.delete();
+    $display("late returns: %0d blocks of the old mesh, %0s, new base %012h", late,
+      across_reset ? "across a core reset" : "after their time-out", new_base);
+    check_traffic_counters(late, across_reset ? 0 : late);
   endtask
 
   task automatic test_core_reset();
@@ -1168,7 +1308,8 @@ module mti_tb;
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
     l1_latency_min = 10;
     l1_latency_max = 40;
-    start(case_base[0], case_timeout);
+    power_up(1'b0, 200);
+    program_config(case_base[0], case_timeout);
     run_phase(0);
 
     // reset in mid-traffic with every slot full: returns are held, so the deep rays stall at a
@@ -1242,6 +1383,128 @@ module mti_tb;
     end
     run_phase(1, 10);
     check_traffic_counters(bogus_taken, 0);
+
+    core_reset_during_read();
+    bus_while_core_in_reset();
+    run_phase(0);
+    check_traffic_counters(0, 0);
+    core_reset_with_load_waiting();
+
+    load_case("two_bases");
+    late_return(1'b1, case_base[1]);
+    late_return(1'b1, 48'h0);
+  endtask
+
+  // a core reset while a base change waits for idle: the reload after it must carry the new base
+  task automatic core_reset_with_load_waiting();
+    int probe;
+    int stale;
+    logic [47:0] new_base;
+    probe = -1;
+    for (int i = 0; i < ray_count && probe < 0; i++) if (case_rays[i][29:28] == 0) probe = find_ray(0, case_rays[i][27:8]);
+    if (probe < 0) fail("mixed case has no depth-0 ray with a hit");
+    new_base = case_base[0] + 48'h0000_4000_0000;
+    l1_map(new_base, group_first[0], group_size[0], 1'b0);
+
+    // a ray in flight on a held fetch, and the base change behind it
+    flush_cache();
+    l1_hold = 1'b1;
+    offer_ray(probe, with_fetched(probe, 1'b1), '1);
+    ahb_write(ADDR_BASE_LO, new_base[31:0]);
+    ahb_write(ADDR_BASE_HI, {16'b0, new_base[47:32]});
+    wait_config_done();
+    core_rst_n = 1'b0;
+    wait_core_cycles(8);
+    l1_hold = 1'b0;
+    foreach (l1_queue[i]) begin
+      l1_queue[i].due = core_cycle;
+      l1_queue[i].bogus = 1'b1;
+    end
+    stale = l1_queue.size();
+    if (stale == 0) fail("bench: no fetch held at the core reset");
+    hold_core_reset(40);
+
+    // the first ray after the reset fetches from the new base, or the L1 fails it
+    offer_ray(probe, with_fetched(probe, 1'b1), '1);
+    wait_results();
+    while (l1_queue.size() > 0 || return_busy) @(negedge core_clk);
+    wait_core_cycles(10);
+    check_traffic_counters(stale, 0);
+  endtask
+
+  // a core reset that acts in the wait state of a counter read
+  task automatic core_reset_during_read();
+    logic [31:0] last_snapshot;
+    snapshot();
+    ahb_read(ADDR_RAYS, last_snapshot);
+    if (last_snapshot == 0) fail("bench: no ray counted before the read that meets the core reset");
+
+    // the synchronized reset acts at the third core edge after the pin falls, inside the wait state
+    @(negedge fabric_clk);
+    core_rst_n = 1'b0;
+    bus_set(0, 1'b0, ADDR_RAYS, 0);
+    bus_run(1, 1'b1);
+    if (bus_error[0] || (bus_rdata[0] !== last_snapshot && bus_rdata[0] !== 0))
+      fail($sformatf("RAYS read as the core reset acts gives %08h, neither the snapshot %08h nor zero",
+        bus_rdata[0], last_snapshot));
+    $display("core reset during a counter read: RAYS reads %0d, the snapshot held %0d", bus_rdata[0], last_snapshot);
+    hold_core_reset(30);
+    wait_ray_ready(200, "a core reset during a counter read");
+  endtask
+
+  function automatic void check_bus_waits(int count, string what);
+    int longest;
+    longest = 0;
+    for (int i = 0; i < count; i++) begin
+      if (bus_error[i]) fail($sformatf("%s: transfer %0d to %03h got ERROR", what, i, bus_addr[i]));
+      if (bus_waits[i] > 8)
+        fail($sformatf("%s: transfer %0d to %03h waited %0d cycles", what, i, bus_addr[i], bus_waits[i]));
+      if (bus_waits[i] > longest) longest = bus_waits[i];
+    end
+    $display("%s: %0d transfers, the longest waited %0d cycles", what, count, longest);
+  endfunction
+
+  // the pin falls just after the first transfer is taken, before the core can acknowledge it
+  task automatic run_into_core_reset(int count, string what);
+    @(negedge fabric_clk);
+    fork
+      bus_run(count, 1'b1);
+      begin
+        @(posedge fabric_clk);
+        #(0.2);
+        core_rst_n = 1'b0;
+      end
+    join
+    check_bus_waits(count, what);
+    hold_core_reset(40);
+    wait_ray_ready(200, what);
+  endtask
+
+  // the bus never waits long on a core in reset
+  task automatic bus_while_core_in_reset();
+    bus_set(0, 1'b1, ADDR_SNAPSHOT, 1);
+    bus_set(1, 1'b0, ADDR_RAYS, 0);
+    run_into_core_reset(2, "a counter read as the core reset falls");
+    if (bus_rdata[1] !== 0) fail($sformatf("RAYS read behind a SNAPSHOT cut by the core reset gives %0d", bus_rdata[1]));
+    bus_set(0, 1'b1, ADDR_TIMEOUT, case_timeout);
+    bus_set(1, 1'b1, ADDR_BASE_HI, {16'b0, case_base[0][47:32]});
+    run_into_core_reset(2, "a configuration write as the core reset falls");
+
+    // every kind of transfer while the core is held in reset
+    core_rst_n = 1'b0;
+    wait_core_cycles(40);
+    bus_set(0, 1'b1, ADDR_TIMEOUT, 777);
+    bus_set(1, 1'b1, ADDR_BASE_HI, {16'b0, case_base[0][47:32]});
+    bus_set(2, 1'b1, ADDR_SNAPSHOT, 1);
+    bus_set(3, 1'b0, ADDR_RAYS, 0);
+    bus_run(4);
+    check_bus_waits(4, "transfers with the core held in reset");
+    if (bus_rdata[3] !== 0) fail($sformatf("RAYS read with the core held in reset gives %0d", bus_rdata[3]));
+    hold_core_reset(500);
+    wait_ray_ready(200, "a long core reset");
+    ahb_expect(ADDR_TIMEOUT, 777, "after a write with the core held in reset");
+    ahb_write(ADDR_TIMEOUT, case_timeout);
+    wait_config_done();
   endtask
 
   task automatic test_fabric_reset();
@@ -1253,7 +1516,8 @@ module mti_tb;
     logic [47:0] lost_address;
     load_case("mixed");
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
-    start(case_base[0], 1000);
+    power_up(1'b1, 200);
+    program_config(case_base[0], 1000);
     run_phase(0);
     fork
       run_phase(1, 10);
@@ -1317,6 +1581,65 @@ module mti_tb;
     // the fabric registers can still load the core
     program_config(case_base[0], case_timeout);
     offer_ray(phase_first[1], case_expect[phase_first[1]][95:0], fetched_unknown());
+    wait_results();
+
+    // the withheld block comes back at last and is dropped
+    if (l1_answer_withheld() != 1) fail("bench: not one withheld request in the fabric reset run");
+    while (l1_queue.size() > 0 || return_busy) @(negedge core_clk);
+    wait_core_cycles(10);
+    check_traffic_counters(1, 1);
+
+    fabric_reset_during_reload();
+    fabric_reset_after_base_write();
+  endtask
+
+  // a fabric reset while the core waits for its reload after a core reset
+  task automatic fabric_reset_during_reload();
+    for (int delay = 0; delay <= 18; delay += 3) begin
+      core_rst_n = 1'b0;
+      hold_core_reset(30);
+      wait_core_cycles(delay);
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      repeat (10) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      wait_ray_ready(200, $sformatf("a fabric reset %0d cycles into the reload", delay));
+    end
+  endtask
+
+  // fabric resets right after a base write: the core keeps its base or takes the new one
+  task automatic fabric_reset_after_base_write();
+    logic [47:0] bases [0:1];
+    int probe;
+    bases[0] = case_base[0];
+    bases[1] = case_base[0] + 48'h0000_4000_0000;
+    l1_map(bases[1], group_first[0], group_size[0], 1'b0);
+    program_config(bases[0], case_timeout);
+    for (int step = 0; step < 9; step++) begin
+      logic [47:0] base;
+      base = bases[(step + 1) % 2];
+      ahb_write(ADDR_BASE_LO, base[31:0]);
+      bus_set(0, 1'b1, ADDR_BASE_HI, {16'b0, base[47:32]});
+      @(negedge fabric_clk);
+      fork
+        bus_run(1, 1'b1);
+        begin
+          repeat (2 + step / 3) @(posedge fabric_clk);
+          #(0.1 + 0.4 * (step % 3));
+          fabric_rst_n = 1'b0;
+        end
+      join
+      repeat (10) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      wait_core_cycles(20);
+    end
+
+    // a leaf fetched after a flush comes from one of the two bases
+    flush_cache();
+    probe = -1;
+    for (int i = 0; i < ray_count && probe < 0; i++) if (case_rays[i][29:28] == 0) probe = find_ray(0, case_rays[i][27:8]);
+    if (probe < 0) fail("mixed case has no depth-0 ray with a hit");
+    offer_ray(probe, with_fetched(probe, 1'b1), '1);
     wait_results();
   endtask
 
