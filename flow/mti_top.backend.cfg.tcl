@@ -19,7 +19,9 @@ set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_spacing 130.0
 
 # trees below the taps
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# a BUFx4 leaf buffer on a spread cluster of 11 sinks gave 72.8 ps of clock slew at TT, and 40 to
+# 60 register clock pins went over the sign-off's 60 ps, so the leaves start at BUFx8
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_sink_cluster 24
