@@ -20,9 +20,9 @@ ci:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# sources, lock and testbench; mutants for each level whose bench passes
-CI_FUNCTION_mti_tile := lock,design,bench,mutants
-CI_FUNCTION_mti_top := lock,design,bench,mutants
+# sources, lock and testbench, coverage since the RTL freeze, and mutants for each level whose bench passes
+CI_FUNCTION_mti_tile := lock,design,bench,coverage,mutants
+CI_FUNCTION_mti_top := lock,design,bench,coverage,mutants
 define ci_function
 ci-function-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --only $$(CI_FUNCTION_$(1)) --out $$(CI_DIR)/$(1)_function
