@@ -134,7 +134,12 @@ doc/%_place.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl
 	convert $(BUILD)/$*/5_place_drawn.png -resize $(PICTURE_WIDTH_$*)x -colors 32 PNG8:$@
 
-pictures: $(foreach level,$(LEVELS),doc/$(level)_place.png)
+doc/%_final.png: $(BUILD)/%/9_final.def $(FLOW_DIR)/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=9_final IMAGE=$(BUILD)/$*/9_final_drawn.png WIDTH=$$(( 3 * $(PICTURE_WIDTH_$*) / 2 )) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl
+	convert $(BUILD)/$*/9_final_drawn.png -resize $(PICTURE_WIDTH_$*)x -colors 32 PNG8:$@
+
+pictures: $(foreach level,$(LEVELS),doc/$(level)_place.png doc/$(level)_final.png)
 .PHONY: pictures
 
 # CI: the tile through global placement, with its checks, and the netlist for the equivalence job

@@ -16,11 +16,6 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design mti_top
 
-foreach sdc [split $::env(SDC_FILES)] {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-
 set tiles [get_cells -hierarchical -filter "ref_name == mti_tile"]
 if {[llength $tiles] == 0} {
   error "no mti_tile instance in $::env(TOP_NETLIST)"
@@ -36,4 +31,11 @@ if {$::env(TILE_SPEF) ne ""} {
   }
   lappend parasitics mti_tile
 }
+# the port budgets count from the registers' mean clock arrival once the tree is built, which the
+# constraints measure when they are read, so they come after the parasitics
+set ::clock_tree_built [expr {$::env(TOP_SPEF) ne ""}]
+foreach sdc [split $::env(SDC_FILES)] {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 puts "flat design at $corner: [llength $tiles] tiles, parasitics of [expr {[llength $parasitics] ? [join $parasitics {, }] : {no level}}]"

@@ -11,7 +11,11 @@ if {$level eq "mti_top"} {
   read_lef $platform/lef/fakeregfile_32x46.lef
   read_lef $::env(BLOCK_VIEW_DIR)/mti_tile.lef
 }
-read_def $build/5_place.def
+set stage 5_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_def $build/$stage.def
 
 # cells and pins, without the supply straps and rails
 save_image -width $::env(WIDTH) \

@@ -41,3 +41,12 @@ strips_220,mti_top,global route,-170.7,-15842.9,-7.9,661,,15341.3,118068,top_rou
 test_tree_early,mti_top,global route,-56.4,-716.9,+3.5,274,,12836.8,88322,top_route.rst
 repair_limits_late,mti_top,global route,-63.6,-836.9,-2.6,290,,12804.7,88240,top_route.rst
 repair_limits,mti_top,global route,-63.1,-918.8,+2.4,319,,12791.2,88278,top_route.rst
+first_pass,mti_top,placement,-14.9,-23.0,+4.9,,,12043.4,85271,top_final.rst
+first_pass,mti_top,global route,-3.8,-11.2,-2.0,25,,12725.6,87946,top_final.rst
+first_pass,mti_top,route,-9.4,-78.3,+8.0,,0,12725.6,87946,top_final.rst
+eco_check,mti_top,eco,+6.3,0.0,+8.9,,0,12886.8,88992,top_final.rst
+frozen_rtl,mti_top,placement,-38.4,-57.7,+4.8,,,12195.3,86205,top_final.rst
+frozen_rtl,mti_top,clock tree,-66.2,-515.6,+9.7,,,11794.5,83954,top_final.rst
+frozen_rtl,mti_top,global route,-41.8,-830.3,+0.9,57,,13177.7,89240,top_final.rst
+frozen_rtl,mti_top,route,-20.7,-281.3,+6.3,,0,13177.7,89240,top_final.rst
+frozen_rtl,mti_top,eco,-19.3,-168.0,+10.4,,0,13202.3,89561,top_final.rst

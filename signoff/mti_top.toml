@@ -97,6 +97,13 @@ modes = ["shift"]
 reason = "test_mode forces the synchronized core reset inactive, so in shift the pin reaches only the idle synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].g_present.u_tile.scan_in"]
+modes = ["func"]
+reason = "scan_in[0] to scan_in[31] lead straight to the tiles' chains, whose first scan flops take the data only while scan_en is high, and scan_en is held at 0 in the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["fabric_rst_n"]
 to = ["u_ahb.u_core.u_fabric_rst_sync.*"]
