@@ -172,7 +172,10 @@ module mti_decoder (
     end
   end
 
-  // gated register groups: corners and key at the load, each level at the load and at its step
+  // gated register groups: corners and key while idle, each level while idle and at its step.
+  // the gates open on ~busy rather than on the accept, because their clock runs one gated tree
+  // ahead of the registers and the fetch_ret_valid port cannot reach them in time. what the
+  // registers take while idle is never used.
   wire load_clock;
   wire level1_clock;
   wire level2_clock;
@@ -183,28 +186,28 @@ module mti_decoder (
 
   mti_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
+    .enable      (~busy | ~rst_n),
     .test_enable (test_mode),
     .gated_clock (load_clock)
   );
 
   mti_clock_gate u_level1_gate (
     .clk         (clk),
-    .enable      (accept | (busy & (step == 2'd0)) | ~rst_n),
+    .enable      (~busy | (step == 2'd0) | ~rst_n),
     .test_enable (test_mode),
     .gated_clock (level1_clock)
   );
 
   mti_clock_gate u_level2_gate (
     .clk         (clk),
-    .enable      (accept | (busy & (step == 2'd1)) | ~rst_n),
+    .enable      (~busy | (step == 2'd1) | ~rst_n),
     .test_enable (test_mode),
     .gated_clock (level2_clock)
   );
 
   mti_clock_gate u_level3_gate (
     .clk         (clk),
-    .enable      (accept | (busy & (step == 2'd2)) | ~rst_n),
+    .enable      (~busy | (step == 2'd2) | ~rst_n),
     .test_enable (test_mode),
     .gated_clock (level3_clock)
   );
