@@ -37,9 +37,12 @@ set straps {
   M5 0.12 0.072 5.4 2.0
   M6 0.288 0.096 5.4 2.5
   M7 0.544 0.128 10.8 3.0
-  M8 1.6 1.0 21.6 5.0
-  M9 1.6 1.0 21.6 10.0
+  M8 1.6 1.0 10.8 5.0
+  M9 1.6 1.0 10.8 10.0
 }
+# M8 and M9 carry no signals. the sign-off's drop analysis read 2.6% on VDD and 2.9% on VSS around
+# the record files at the band's west end, where 6 mA ran along M8 between the M9 straps, so both
+# are twice as dense as at first (21.6 um). the M9 straps are the supply pins.
 set strap_connects {
   M2 M5 {}
   M5 M6 {}
