@@ -270,9 +270,10 @@ test named in the last column is a run of the top testbench unless the row says 
        and a register that feeds its enable at 543.54 ps, and the path from
        ``fetch_ret_valid`` into a column gate of the decoder's level 2 missed setup by
        127.4 ps in one run of the tree.
-     - Not fixed. The gate copies of DR-30 shorten the gated trees, but enable paths still end
-       among the worst paths after the tree.
-     - setup of the top after its clock tree (open)
+     - The decoder's load and level gates open while the decoder is idle (``~busy``) instead
+       of on the accept, so no port reaches a gate enable. The whole sign-off of the frozen RTL
+       had missed by 28.6 ps on this path; the layout after the change meets setup at SS.
+     - ``slack`` of the top's sign-off, all top bench runs
    * - DR-29
      - high
      - With all clock trees built in one call, each gated tree was balanced as if its gate
@@ -357,4 +358,12 @@ test named in the last column is a run of the top testbench unless the row says 
        drop against the top's 2.5%.
      - The record files get a macro grid with M5 straps of their own at 1.08 um, joined to
        the M6 straps, and the core straps end at their edges.
+     - ``ir`` of the top's sign-off
+   * - DR-39
+     - medium
+     - With the record file straps of DR-38 the top still read 2.56% of drop on VDD and 2.93%
+       on VSS, in a 30 um area around the record files at the band's west end, where up to
+       6 mA ran along one M8 strap between two M9 straps 21.6 um apart.
+     - M8 and M9, which carry no signals, have straps every 10.8 um. The M9 straps are the
+       macro's supply pins, so it has twice as many.
      - ``ir`` of the top's sign-off

@@ -19,8 +19,8 @@ level      contents                                          routing layers   re
 ========== ================================================= ================ ================ ==================
 mti_tile   one micro-triangle test per cycle                 M1 to M5         about 26,000     27,690 cells,
                                                                               cells            2,799 flops
-mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  about 17,000     48,267 cells of
-           record files                                      on M8 and M9     cells of its own its own, 11,902
+mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  about 17,000     48,882 cells of
+           record files                                      on M8 and M9     cells of its own its own, 11,974
                                                                                                flops
 ========== ================================================= ================ ================ ==================
 
@@ -30,12 +30,14 @@ cycles or more. Both throughput criteria fail, so a size overrun is reported as 
 never met by removing tiles.
 
 The tile figure includes the Booth rows of its T_n and reciprocal products, and the floorplan
-is sized from that netlist. The top figure comes from the second round of the top RTL
-(synthesis at high effort), in which the traversal alone takes 24,479 cells. The first
+is sized from that netlist. The top figure comes from the RTL of commit ``69e1a03`` (synthesis at
+high effort). The second round of the top RTL had given 48,267 cells, of which the traversal
+alone took 24,479, and the count of unanswered fetch requests and the reset changes of the
+crossing words added about 600 cells. The first
 synthesis had given the top 60,366 cells and 13,430 flops, against the 8,300 flops that the
 architecture counted (run record *First synthesis of both levels*). With sixteen tiles the
-macro holds 16 x 27,690 + 48,267 = 491,307 cells against the 433,000 of the requirements
-(13% over).
+macro holds 16 x 27,690 + 48,882 = 491,922 cells against the 433,000 of the requirements
+(14% over).
 
 Each level has two size bars. The sign-off size check allows 1.5 times the locked ``cells``
 limit, 78,000 synthesized cells for the tile and 51,000 for the top, which is three times the
@@ -1203,8 +1205,8 @@ mti_tile    M1 and M2 rails, M5 straps 0.12 um wide,     the M5 straps are the t
             VDD and VSS 0.072 um apart, 2.16 um pitch
 mti_top     M1 and M2 rails, M5 0.12 um at 5.4 um, M6    M9 straps are the macro's supply pins,
             0.288 um at 5.4 um, M7 0.544 um at 10.8 um,  tiles join the M6 straps from their M5
-            M8 and M9 1.6 um at 21.6 um                  pins, SRAMs and record files join the M5
-                                                         straps from their M4 pins
+            M8 and M9 1.6 um at 10.8 um, record files    pins, SRAMs and record files join the M5
+            M5 0.12 um at 1.08 um of their own           straps from their M4 pins
 =========== ============================================ ==========================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those between M8 and M9
@@ -1247,8 +1249,13 @@ about 221 mW, which the top's grid carries to the tile straps.
 
 The densest load at the top is the SRAM row in the band centre, 28.6 mA in about 220 x 42 um.
 The M8 and M9 pitch is the same over the band as over the tiles, and the top's 15.75 mV is
-checked by the static IR analysis of the sign-off with the macro and tile figures above. It
-has not been run, because the top is not routed yet.
+checked by the static IR analysis of the sign-off with the macro figures above and each tile's
+power from its own sign-off run (13.83 mW, 221 mW for sixteen). The analysis feeds each SRAM
+and record file at one node of its M4 pins, so a 6 um wide record file crossed by a single
+strap of each net read 34.5 mV. The record files therefore have M5 straps of their own at
+1.08 um, and the core straps end at their edges. The drop that remained was local to the
+record files at the band's west end, where up to 6 mA ran along one M8 strap between M9 straps
+21.6 um apart, so M8 and M9, which carry no signals, are strapped every 10.8 um.
 
 Verification
 ------------
