@@ -13,31 +13,34 @@ check-shift         scan_shift           a pattern through every scan chain at 1
 check-slvt          slvt_share           SLVT cells in each level and in the whole macro
 check-latency       clock_latency        core clock insertion delay and skew, SS and FF
 check-flat-timing   flat_timing          setup and hold of the routed flat design, both modes
+check-models        model_correlation    the tile's Liberty views against the routed tile
 ==================  ===================  =====================================================
 
 Results
 -------
 
-The figures below were taken with the tile at ``9_final`` (routed, with parasitics) and the top at
-``5_place``.
+The figures below were taken with the tile at ``9_final`` and the top at ``9_final`` of commit
+``d446620``, both routed and extracted (run record *Top layout to GDS and sign-off*).
 
 ==================  =========  ================================================================
 Key                 Result     Figures
 ==================  =========  ================================================================
 reset_x             PASS       0 unknown of 8,082 samples of the six control outputs, on the RTL
                                and on the synthesized top with the tiles as RTL
-scan_shift          PASS       tile: 2 chains of 1,399 and 1,400 flops; top: 33 chains of 145
-                               to 1,767 flops, every one at its traced length and parity
-slvt_share          PASS       tile 13.8%, top 9.7%, macro 13.2% (limit 35%)
-clock_latency       FAIL       SS 4,116 ps insertion, 1,556 ps skew; FF 1,848 ps, 611 ps
-                               (limits 595 ps and 100 ps) over 56,531 flops
-flat_timing         FAIL       not routed yet: the top has no routed netlist and parasitics
+scan_shift          PASS       tile: 2 chains of 1,399 and 1,400 flops; top: 33 chains of 209
+                               to 1,768 flops, every one at its traced length and parity
+slvt_share          PASS       tile 14.6%, top 26.2%, macro 16.3% (limit 35%)
+clock_latency       PASS       SS 489.1 ps insertion, 42.6 ps skew; FF 351.4 ps, 55.4 ps
+                               (limits 595 ps and 100 ps) over 56,539 flops
+flat_timing         PASS       functional mode: setup +4.4 ps at SS, hold +25.1 ps at SS and
+                               +9.6 ps at FF; shift mode met
+model_correlation   PASS       tile views within 1.0 ps at SS, TT and FF
 ==================  =========  ================================================================
 
-The latency fails because the top has no clock tree yet: 5,507 of its flops sit on the
-``core_clk`` pin's net, driven by the port's driving cell. Timed alone from its own pin with its
-parasitics, the routed tile's tree reaches its flops in 117 to 134 ps at SS and 74 to 87 ps at FF,
-inside the 180 ps share of a tile. Both failing checks are on the pending list.
+Before the top had a clock tree, the latency check read 4,116 ps at SS, because 5,507 of its flops
+sat on the ``core_clk`` pin's net. Flat timing first read -403.6 ps on the ports, because it read
+the constraints before the parasitics and without the tree marked as built, so the port budgets
+counted from the ideal clock edge.
 
 Method
 ------
