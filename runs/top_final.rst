@@ -171,3 +171,34 @@ flat_timing         PASS    func setup +4.4 ps at SS, hold +25.1 ps at SS and +9
                             shift met
 model_correlation   PASS    worst -1.0 ps at SS, TT and FF
 ==================  ======  ===========================================================
+
+Second whole sign-off run
+-------------------------
+
+``signoff run signoff/mti_top.toml -j 5 --record`` on the layout of commit ``d446620``, with the
+tile's PASS run beside it. The checks below had ended when this record was written, after
+5,564 s:
+
+=================================================================  ======
+checks                                                             result
+=================================================================  ======
+lock, design, size, structure, placement, grid, crossings, equiv   PASS
+coverage, bench, gatesim, rtl, lvs, macros, routing, mutants       PASS
+parasitics, corners, electrical, slack, clocks                     PASS
+exceptions, constrained, sdc, power, ir                            PASS
+frozen, rebuilt, antenna                                           N/A
+drc, levels, goals, record                                         not finished
+=================================================================  ======
+
+Excerpts::
+
+  PASS  slack        36 of 36 items passed, 1605 s
+  PASS  ir           2 of 2 items passed, 3000 s
+          note: static, with ideal supplies: VDD over its 51 pin shapes on M9; VSS over its 51 pin shapes on M9
+  PASS  clocks       16 of 16 items passed, 4521 s
+
+The drop analysis reads 1.85% on VDD and 1.97% on VSS (limit 2.5%), and its power report counts
+each tile with the 13.83 mW of its own run. The DRC step runs the deck on 411 windows of the top,
+one at a time in each of five jobs; it had run 213 of them at 08:53, after 85 minutes, so
+neither the DRC result nor the run's verdict is known here. The top's mutants passed in the same
+run (29 of 30 and 17 of 20 in CI's run on the same RTL).
