@@ -40,7 +40,7 @@ figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hol
 | top setup and hold (flow, extracted) | met | setup +11.0 ps, hold +9.6 ps, 0 router violations, 18 tracks over the routing reserve at global route | runs/top_final.rst |
 | flat timing, tiles' netlists and parasitics in the top | met at SS and FF | met: setup +4.4 ps at SS, hold +9.6 ps at FF in the functional mode; shift met | check-flat-timing |
 | clock insertion and skew, flat, every flop | 595 ps, 100 ps | 489.1 ps insertion and 42.6 ps skew at SS, 351.4 ps and 55.4 ps at FF, over 56,539 flops | check-latency |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top 1.85% on VDD, 1.97% on VSS | runs/signoff.csv |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top 1.85% on VDD, 1.97% on VSS | runs/signoff.csv (tile), runs/top_final.rst |
 | tests per cycle, sustained | 16 | 16.26 | top bench, run `workload` |
 | cached leaf pop to tmax write | at most 32 cycles | 25 (27 in the slot case) | top bench, runs `workload` and `slot` |
 | coverage over both benches | 90% of lines and branches | tile 100%; top 99.2% of lines, 98.6% of branches | sign-off `coverage` |
