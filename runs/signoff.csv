@@ -11,3 +11,21 @@ mti_tile,setup_slack_ns,0.031522
 mti_tile,synth_cells,27746
 mti_tile,timed_endpoints,11168
 mti_tile,wire_length_um,131480
+mti_top,bench_cycles,1303
+mti_top,bench_leaf_update_cycles_max,25
+mti_top,bench_tests_per_cycle,16.26
+mti_top,bench_window_end_ns,1207
+mti_top,bench_window_start_ns,166
+mti_top,cell_area_um2,12806.1
+mti_top,core_area_um2,193757
+mti_top,die_area_um2,203080
+mti_top,excepted_endpoints,493
+mti_top,exceptions,13
+mti_top,hold_slack_ns,0.009229
+mti_top,max_delays_ns,26.5
+mti_top,period_ns,1
+mti_top,power_mw,340.038
+mti_top,setup_slack_ns,0.021275
+mti_top,synth_cells,48853
+mti_top,timed_endpoints,73549
+mti_top,wire_length_um,2.09343e+06

@@ -176,29 +176,32 @@ Second whole sign-off run
 -------------------------
 
 ``signoff run signoff/mti_top.toml -j 5 --record`` on the layout of commit ``d446620``, with the
-tile's PASS run beside it. The checks below had ended when this record was written, after
-5,564 s:
-
-=================================================================  ======
-checks                                                             result
-=================================================================  ======
-lock, design, size, structure, placement, grid, crossings, equiv   PASS
-coverage, bench, gatesim, rtl, lvs, macros, routing, mutants       PASS
-parasitics, corners, electrical, slack, clocks                     PASS
-exceptions, constrained, sdc, power, ir                            PASS
-frozen, rebuilt, antenna                                           N/A
-drc, levels, goals, record                                         not finished
-=================================================================  ======
-
-Excerpts::
+tile's PASS run beside it, took 146 minutes, 87 of them in the DRC step, and gave SIGNOFF PASS::
 
   PASS  slack        36 of 36 items passed, 1605 s
   PASS  ir           2 of 2 items passed, 3000 s
           note: static, with ideal supplies: VDD over its 51 pin shapes on M9; VSS over its 51 pin shapes on M9
   PASS  clocks       16 of 16 items passed, 4521 s
+  PASS  mutants      2 of 2 items passed, 5564 s
+  PASS  drc          3 of 3 items passed, 8732 s
+          note: the deck ran on 411 of the die's 2052 windows; --seed draws others
+          note: 327569 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS mti_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==================
+figure                 value
+=====================  ==================
+setup slack            +21.3 ps
+hold slack             +9.2 ps
+power                  340.0 mW
+synthesized cells      48,853
+cell area              12,806.1 um2
+wire length            2.09 m
+=====================  ==================
 
 The drop analysis reads 1.85% on VDD and 1.97% on VSS (limit 2.5%), and its power report counts
-each tile with the 13.83 mW of its own run. The DRC step runs the deck on 411 windows of the top,
-one at a time in each of five jobs; it had run 213 of them at 08:53, after 85 minutes, so
-neither the DRC result nor the run's verdict is known here. The top's mutants passed in the same
-run (29 of 30 and 17 of 20 in CI's run on the same RTL).
+each tile with the 13.83 mW of its own run. The figures are in ``runs/signoff.csv``. The DRC
+ran on a fifth of the top's windows, drawn by the command, and a run with another ``--seed``
+would check others. The first whole run, on the frozen RTL's layout, was stopped in its DRC
+step, so the top's DRC has been judged on one draw only.

@@ -12,10 +12,12 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS. The tile passes its
-whole sign-off (SIGNOFF PASS). The top has had two whole sign-off runs; the later one, on the
-layout of commit d446620, passed every check that it finished; its DRC step had not finished
-when this was written (see below). The RTL is frozen (below), and coverage is part of CI.
+The design is **not signed off**. Both levels are routed and streamed to GDS, and both give
+SIGNOFF PASS in a whole run of the sign-off command: the tile on its layout of commit 4b3ac75, the
+top on its layout of commit d446620. The design is not signed off because the project's own
+floorplan check holds the top's size open (48,778 cells of its own against 25,500), and because
+`make signoff` has not yet been run from a clean checkout. The RTL is frozen (below), and
+coverage is part of CI.
 The routed tile is in `doc/mti_tile_final.png`, and the placed levels in `doc/*_place.png`.
 
 ## RTL freeze
@@ -36,11 +38,11 @@ figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hol
 | target | specification | measured | source |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | PASS: setup +31.5 ps, hold +9.8 ps, 0 router violations | runs/tile_route.rst, runs/signoff.csv |
-| top sign-off | SIGNOFF PASS | second whole run: 26 checks passed, none failed; `drc` not finished (below) | runs/top_final.rst |
+| top sign-off | SIGNOFF PASS | PASS: setup +21.3 ps, hold +9.2 ps, DRC on 411 of 2,052 windows, 340.0 mW | runs/top_final.rst, runs/signoff.csv |
 | top setup and hold (flow, extracted) | met | setup +11.0 ps, hold +9.6 ps, 0 router violations, 18 tracks over the routing reserve at global route | runs/top_final.rst |
 | flat timing, tiles' netlists and parasitics in the top | met at SS and FF | met: setup +4.4 ps at SS, hold +9.6 ps at FF in the functional mode; shift met | check-flat-timing |
 | clock insertion and skew, flat, every flop | 595 ps, 100 ps | 489.1 ps insertion and 42.6 ps skew at SS, 351.4 ps and 55.4 ps at FF, over 56,539 flops | check-latency |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top 1.85% on VDD, 1.97% on VSS | runs/signoff.csv (tile), runs/top_final.rst |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top 1.85% on VDD, 1.97% on VSS | runs/signoff.csv, runs/top_final.rst |
 | tests per cycle, sustained | 16 | 16.26 | top bench, run `workload` |
 | cached leaf pop to tmax write | at most 32 cycles | 25 (27 in the slot case) | top bench, runs `workload` and `slot` |
 | coverage over both benches | 90% of lines and branches | tile 100%; top 99.2% of lines, 98.6% of branches | sign-off `coverage` |
@@ -59,12 +61,9 @@ figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hol
 
 `signoff/pending` lists every known miss with its figure. In short:
 
-- The top's second whole sign-off run (build/signoff/mti_top of the layout of commit d446620)
-  had not finished its DRC step, which the deck runs on 411 windows of the top, when this was
-  written: it had run 213 of them at 08:53, and the levels, goals and record checks come after
-  it. So the top has no sign-off verdict yet. Its first whole run, on the
-  frozen RTL's layout, failed in slack, IR drop and crossings before it was stopped in the same
-  step; those three are fixed and pass in the second run (runs/top_final.rst).
+- The project's floorplan check holds the top's own cells open: 48,778 against 25,500 (1.5 times
+  the requirements' 17,000). The top's first whole sign-off run, on the frozen RTL's layout,
+  failed in slack, IR drop and crossings; all three pass in the second (runs/top_final.rst).
 - The locked `cells` limits of both levels are twice the requirements' estimates, and the top's
   own cells are 2.9 times the requirements' estimate; both stand in the pending list.
 - Four top mutants and three tile mutants survive; the run records give the reasons why none
@@ -74,8 +73,9 @@ figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hol
 - The model correlation check times the tile in the tool that writes its views, because that
   tool and OpenSTA read gates with tied inputs up to 26 ps apart; a SPICE spot check puts the
   real hold between them (runs/own_checks.rst).
-- The sign-off DRC of the tile sampled 36 of 81 windows; the top's drop analysis feeds each SRAM
-  and record file at one node; the SRAMs have typical timing views only.
+- The sign-off DRC sampled 36 of the tile's 81 windows and 411 of the top's 2,052, and leaves
+  markers in rules that stock blocks break too unjudged (327,569 at the top); the top's drop
+  analysis feeds each SRAM and record file at one node; the SRAMs have typical timing views only.
 - `make signoff` has not been run from a clean checkout. The figures come from the staged runs
   of the flow in the build cache, each stage redone when its inputs changed.
 
