@@ -50,3 +50,10 @@ frozen_rtl,mti_top,clock tree,-66.2,-515.6,+9.7,,,11794.5,83954,top_final.rst
 frozen_rtl,mti_top,global route,-41.8,-830.3,+0.9,57,,13177.7,89240,top_final.rst
 frozen_rtl,mti_top,route,-20.7,-281.3,+6.3,,0,13177.7,89240,top_final.rst
 frozen_rtl,mti_top,eco,-19.3,-168.0,+10.4,,0,13202.3,89561,top_final.rst
+gates_idle,mti_top,global route,-2.5,-2.5,+4.9,22,,12846.1,88411,top_final.rst
+gates_idle,mti_top,route,-4.7,-7.6,+5.1,,0,12846.1,88411,top_final.rst
+gates_idle,mti_top,eco,+4.7,0.0,+10.1,,0,12874.2,88779,top_final.rst
+grid_10_8,mti_top,global route,-14.8,-46.2,+0.2,18,,12766.5,86461,top_final.rst
+grid_10_8,mti_top,route,+11.4,0.0,+4.7,,0,12766.5,86461,top_final.rst
+grid_10_8,mti_top,eco,+11.0,0.0,+9.6,,0,12806.1,86965,top_final.rst
+grid_10_8,mti_top,sign-off,+21.3,0.0,+9.2,,0,12806.1,,top_final.rst
