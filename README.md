@@ -68,7 +68,8 @@ figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hol
   own cells are 2.9 times the requirements' estimate; both stand in the pending list.
 - Four top mutants and three tile mutants survive; the run records give the reasons why none
   changes an output. The top's stop at 254 unanswered fetch requests is never reached by the
-  bench, and a stage 4 bound of the traversal off by one least significant bit passes all
+  bench, a return beyond one per request (which the integration rules forbid) would lower that
+  count, and STATUS has no bit for unanswered requests; and a stage 4 bound of the traversal off by one least significant bit passes all
   eleven top runs (runs/trav_retime.rst).
 - The model correlation check times the tile in the tool that writes its views, because that
   tool and OpenSTA read gates with tied inputs up to 26 ps apart; a SPICE spot check puts the
