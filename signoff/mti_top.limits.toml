@@ -68,3 +68,7 @@ min = 16.0
 [[goal]]
 figure = "bench_leaf_update_cycles_max"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 205000
