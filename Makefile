@@ -31,6 +31,13 @@ CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_2
 # and the smallest cells crowd the pins
 DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFASRHQN*
 
+# synthesis ties two inputs of these AND-OR and OR-AND gates to one net wherever that is smaller than the
+# reduced gate (a tied AO32x1 is 11% smaller than an AO22x1). timers read such a gate one input at a time,
+# which makes its early arrival too early for hold, so none of them is used
+TIED_INPUT_GATES := AO32x1 AO32x2 AO33x2 AO221x1 AO221x2 AO222x2 AO322x2 AO331x1 AO331x2 AO332x1 AO332x2 \
+  OA33x2 OA221x2 OA222x2 OA331x1 OA331x2 OA332x1 OA332x2
+DONT_USE += $(addsuffix _ASAP7*,$(TIED_INPUT_GATES))
+
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv))
 CELL_MAPS := $(wildcard $(FLOW_DIR)/cells/*.v)
 SDC_mti_tile ?= constraints/mti_tile.sdc

@@ -133,6 +133,29 @@ if {$level eq "mti_tile"} {
     [format "%.1f%% of the core outside the macros (at most %.0f%%)" $utilization $top_utilization_max]
 }
 
+# gates with one net on two or more inputs
+# timers read each input arc with the others held, so such a gate's early arrival is read too early
+set tied_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set input_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$net getName] in $input_nets} {
+      lappend tied_gates "[$inst getName] ([[$inst getMaster] getName])"
+      break
+    }
+    lappend input_nets [$net getName]
+  }
+}
+verdict tied_inputs [expr {[llength $tied_gates] == 0}] \
+  "[llength $tied_gates] gates with one net on two or more inputs[expr {[llength $tied_gates] ? ", such as [lrange $tied_gates 0 2]" : ""}]"
+
 # size against the planned cell count, buffers and ties aside
 set size_limit [expr {int($size_ratio * [dict get $planned_cells $level])}]
 verdict size [expr {$counted_cells <= $size_limit}] \

@@ -32,6 +32,9 @@ if {$level eq "mti_tile"} {
   # square tile at the starting utilization; rows and sites fill the core from its lower left corner
   set core_side [expr {sqrt($scan_area / $utilization)}]
   set side [expr {$side_offset + round(($core_side + 2 * $core_margin - $side_offset) / $side_step) * $side_step}]
+  if {[info exists tile_side]} {
+    set side $tile_side
+  }
   set core_width [expr {floor(($side - 2 * $core_margin) / 0.054 + 1e-6) * 0.054}]
   set core_height [expr {floor(($side - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]
   set die_width $side
