@@ -19,6 +19,7 @@ SHELL := /bin/bash
 
 VT_LIST := LVT RVT SLVT
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+gate_libs = $(foreach lib,$(slow_libs),$(if $(findstring _SEQ_,$(lib)),,$(lib)))
 slow_libs = $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACROS_mti_tile :=
 MACROS_mti_top := fakeram_256x64 fakeregfile_32x46
@@ -30,13 +31,6 @@ CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_2
 # DFFHQx4 and the set-reset flop have no scan twin, scan flops come in after the floorplan,
 # and the smallest cells crowd the pins
 DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFASRHQN*
-
-# synthesis ties two inputs of these AND-OR and OR-AND gates to one net wherever that is smaller than the
-# reduced gate (a tied AO32x1 is 11% smaller than an AO22x1). timers read such a gate one input at a time,
-# which makes its early arrival too early for hold, so none of them is used
-TIED_INPUT_GATES := AO32x1 AO32x2 AO33x2 AO221x1 AO221x2 AO222x2 AO322x2 AO331x1 AO331x2 AO332x1 AO332x2 \
-  OA33x2 OA221x2 OA222x2 OA331x1 OA331x2 OA332x1 OA332x2
-DONT_USE += $(addsuffix _ASAP7*,$(TIED_INPUT_GATES))
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv))
 CELL_MAPS := $(wildcard $(FLOW_DIR)/cells/*.v)
@@ -62,11 +56,16 @@ EXTRA_PINS_mti_tile :=
 EXTRA_PINS_mti_top := $(FLOW_DIR)/pins_top.tcl
 
 define level_rules
-$(BUILD)/$(1)/synth.hash: $(RTL_FILES) $(CELL_MAPS) $(SDC_$(1)) $(SYNTH_SCRIPT) FORCE
+$(BUILD)/$(1)/synth.hash: $(RTL_FILES) $(CELL_MAPS) $(SDC_$(1)) $(SYNTH_SCRIPT) $(FLOW_DIR)/reduce_tied_gates.py FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS) $(SYNTH_SETTINGS) $(DONT_USE) $(notdir $(slow_libs)) $(MACROS_$(1)) $(BLACKBOXES_$(1)),$$(filter-out FORCE,$$^))
 
+# synthesis maps smaller functions onto larger gates with two inputs on one net, which timers read
+# one input at a time. each such gate is replaced by gates that read every net once
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call synthesize,$(1))
+	mv $$@ $(BUILD)/$(1)/synth_mapped.v
+	python3 $(FLOW_DIR)/reduce_tied_gates.py $(BUILD)/$(1)/synth_mapped.v $$@ --liberty $(gate_libs) \
+	  --dont-use $(DONT_USE) --report $(BUILD)/$(1)/synth_tied.txt
 
 $(BUILD)/$(1)/1_floorplan.hash: $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan.tcl $(EXTRA_FLOORPLAN_$(1)) $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl $(SDC_$(1)) $(BLOCK_VIEWS_$(1)) FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS),$$(filter-out FORCE,$$^))

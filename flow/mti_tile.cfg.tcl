@@ -6,7 +6,7 @@ set block_masters {}
 # floorplan
 set utilization 0.58
 # the outline that the first synthesis gave at 58% is held, because the top and the macro's outline
-# limit rest on it. synthesis without tied-input gates is 7% larger, so the tile now starts near 62%
+# limit rest on it. the netlist without tied-input gates is 3.3% larger, so the tile starts at 60%
 set tile_side 84.936
 set core_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
