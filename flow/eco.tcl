@@ -36,6 +36,9 @@ foreach bterm [$block getBTerms] {
 repair_limit_violations
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# hold buffers on the fetch return inputs take setup slack that the first pass left, so setup is
+# repaired once more around them
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion

@@ -52,8 +52,17 @@ if {$route_design_repair eq "all"} {
   # test_mode tree to the clock gates, which shows no violation on placement estimates
   repair_limit_violations
 }
+if {[info exists port_hold_on_extraction]} {
+  # hold on port paths counts from a reference register's clock, and the estimate here puts the capture
+  # registers up to 50 ps further behind it than extraction does, so these paths wait for the ECO stage
+  set late_hold_ports [get_ports $port_hold_on_extraction]
+  set_false_path -hold -from $late_hold_ports
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+if {[info exists port_hold_on_extraction]} {
+  unset_path_exceptions -hold -from $late_hold_ports
+}
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement

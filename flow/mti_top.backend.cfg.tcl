@@ -49,12 +49,14 @@ set route_overflow_reserve 200
 set route_design_repair limits
 set route_setup_margin 5
 set route_hold_margin 8
+# core-clocked data inputs without exceptions of their own, repaired for hold in the ECO stage only
+set port_hold_on_extraction {ray_valid ray_data* res_ready fetch_req_ready fetch_ret_valid fetch_ret_data* scan_in*}
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ECO on the routed top: port buffers, slew, then setup and hold on the extracted wires
 set eco_port_buffer BUFx3_ASAP7_75t_SL
-set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_setup_margin 20
+set eco_hold_margin 10
 set final_source 8_eco
 
 # final reports
