@@ -53,6 +53,20 @@ check-reset-x: $(CELL_MODELS)
 	@python3 checks/verdict.py reset_x rtl=$(RESET_X_DIR)/rtl.log \
 	  netlist=$(if $(wildcard $(RESET_X_NETLIST)),$(RESET_X_DIR)/netlist.log,'!$(RESET_X_NETLIST) is missing')
 
+# tile tests in the sustained run's throughput window and the latency of every cached leaf, probed inside the RTL
+THROUGHPUT_DIR := $(CHECK_DIR)/throughput
+THROUGHPUT_RUNS := workload mixed backpressure config core_reset fabric_reset slot
+THROUGHPUT_BENCH := tb/mti_tb_handshake_check.sv tb/mti_tb.sv tb/mti_perf_tb.sv
+
+check-throughput:
+	@rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	@for run in $(THROUGHPUT_RUNS); do \
+	  $(call check_simulation,mti_perf_tb,$(THROUGHPUT_DIR)/$$run.log,$(RTL_FILES) $(SIM_MODELS) $(THROUGHPUT_BENCH) +test=$$run); \
+	done
+	@python3 checks/verdict.py throughput $(foreach run,$(THROUGHPUT_RUNS),$(run)=$(THROUGHPUT_DIR)/$(run).log)
+
+.PHONY: check-throughput
+
 # a pattern through every chain of the placed tile, and of the placed top with the placed tile in it
 SHIFT_DIR := $(CHECK_DIR)/scan_shift
 SHIFT_TILE = $(call level_netlist,mti_tile,$(SHIFT_STAGE))
@@ -136,6 +150,6 @@ check-models:
 	done; wait
 	@python3 checks/verdict.py model_correlation =$(MODEL_CHECK_DIR)/SS.log =$(MODEL_CHECK_DIR)/TT.log =$(MODEL_CHECK_DIR)/FF.log
 
-checks: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models
+checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models
 
 .PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models checks

@@ -384,9 +384,6 @@ module mti_tb;
   bit flush_pending = 1'b0;
   longint result_latency [0:MAX_RAYS-1];
   longint result_cycle [0:MAX_RAYS-1];
-  longint first_result_cycle = -1;
-  longint last_result_cycle = -1;
-  int window_results = 0;
   bit window_open = 1'b0;
   longint timed_out_results = 0;
 
@@ -445,11 +442,6 @@ module mti_tb;
       end
       if (res_fire_data[STATUS_TIMED_OUT]) timed_out_results++;
       results_taken++;
-      if (window_open) begin
-        if (first_result_cycle < 0) first_result_cycle = core_cycle;
-        last_result_cycle = core_cycle;
-        window_results++;
-      end
     end
 
     // fetch request accepted
@@ -828,6 +820,11 @@ module mti_tb;
     for (int p = 0; p < phase_count; p++) run_phase(p);
   endtask
 
+  // LEAF_LAT_MAX at the counter checks
+  logic [31:0] leaf_latency_read = '0;
+  int leaf_latency_reads = 0;
+  int leaf_latency_worst = 0;
+
   task automatic check_traffic_counters(int expected_dropped, int expected_timeouts_now);
     snapshot();
     expect_counter(ADDR_RAYS, rays_accepted, "RAYS");
@@ -836,6 +833,27 @@ module mti_tb;
     expect_counter(ADDR_DROPPED, expected_dropped, "DROPPED");
     expect_counter(ADDR_TIMEOUTS, expected_timeouts_now, "TIMEOUTS");
     expect_counter(ADDR_LEAF_FILLS, returns_taken - expected_dropped, "LEAF_FILLS");
+    read_counter(ADDR_LEAF_LAT_MAX, leaf_latency_read);
+    leaf_latency_reads++;
+    if (leaf_latency_read > leaf_latency_worst) leaf_latency_worst = leaf_latency_read;
+    if (leaf_latency_read > 32) fail($sformatf("LEAF_LAT_MAX reads %0d, above 32", leaf_latency_read));
+  endtask
+
+  // CYCLES, LEAF_HITS and LEAF_FILLS from one snapshot
+  longint sample_cycles [$];
+  longint sample_hits [$];
+  longint sample_fills [$];
+
+  task automatic sample_counters();
+    bus_set(0, 1'b1, ADDR_SNAPSHOT, 1);
+    bus_set(1, 1'b0, ADDR_CYCLES, 0);
+    bus_set(2, 1'b0, ADDR_LEAF_HITS, 0);
+    bus_set(3, 1'b0, ADDR_LEAF_FILLS, 0);
+    bus_run(4);
+    for (int i = 0; i < 4; i++) if (bus_error[i]) fail($sformatf("counter sample: transfer to %03h got ERROR", bus_addr[i]));
+    sample_cycles.push_back(bus_rdata[1]);
+    sample_hits.push_back(bus_rdata[2]);
+    sample_fills.push_back(bus_rdata[3]);
   endtask
 
   task automatic start(logic [47:0] base, int timeout);
@@ -845,42 +863,90 @@ module mti_tb;
 
   // tests
 
+  // The throughput window lies between two counter samples of the window phase. Samples within
+  // the phase's first and last RAMP_LEAVES leaves, where the rays in flight build up and drain,
+  // are left out.
+  localparam int RAMP_LEAVES = 16;
+
+  longint window_first_cycles = -1;
+  longint window_last_cycles = -1;
+
   task automatic test_workload();
     real tests_per_cycle;
-    logic [31:0] latency_max;
     longint window_start_ns;
     longint window_end_ns;
+    int window_leaves;
+    bit phase_done;
+    int first;
+    int last;
     load_case("sustained");
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
     start(case_base[0], case_timeout);
     for (int p = 0; p < phase_count; p++) begin
       if ((phase_flags[p] & FLAG_WINDOW) != 0) begin
+        window_leaves = phase_size[p];
+        sample_counters();
         window_open = 1'b1;
         window_start_ns = longint'($realtime);
-        run_phase(p);
+        phase_done = 1'b0;
+        fork
+          begin
+            run_phase(p);
+            phase_done = 1'b1;
+          end
+          while (!phase_done) sample_counters();
+        join
         window_end_ns = longint'($realtime);
         window_open = 1'b0;
       end else begin
         run_phase(p);
       end
     end
-    if (window_results < 2 || last_result_cycle <= first_result_cycle) begin
-      fail("no throughput window in the sustained case");
+
+    // A window starts at most every fourth cycle and LEAF_HITS counts a cached leaf in its
+    // cycle 1, so 4n cycles hold at most n leaves of 64 tests and the figure cannot exceed 16.
+    // A span that is not a whole number of windows can hold one leaf more, so it is not used.
+    first = -1;
+    last = -1;
+    for (int i = 1; i < sample_cycles.size(); i++) begin
+      if (sample_hits[i] - sample_hits[0] < RAMP_LEAVES || sample_hits[i] - sample_hits[0] > window_leaves - RAMP_LEAVES)
+        continue;
+      for (int j = i + 1; j < sample_cycles.size(); j++) begin
+        if (sample_hits[j] - sample_hits[0] > window_leaves - RAMP_LEAVES) break;
+        if ((sample_cycles[j] - sample_cycles[i]) % 4 == 0
+            && (first < 0 || sample_cycles[j] - sample_cycles[i] > sample_cycles[last] - sample_cycles[first])) begin
+          first = i;
+          last = j;
+        end
+      end
+    end
+
+    if (first < 0) begin
+      fail($sformatf("no two of %0d counter samples in the steady state lie a whole number of windows apart",
+        sample_cycles.size()));
       tests_per_cycle = 0.0;
     end else begin
-      tests_per_cycle = 64.0 * (window_results - 1) / real'(last_result_cycle - first_result_cycle);
+      longint cycles;
+      longint leaves;
+      cycles = sample_cycles[last] - sample_cycles[first];
+      leaves = sample_hits[last] - sample_hits[first];
+      tests_per_cycle = 64.0 * leaves / real'(cycles);
+      window_first_cycles = sample_cycles[first];
+      window_last_cycles = sample_cycles[last];
+      $display("throughput window: CYCLES %0d to %0d (%0d cycles), leaves %0d to %0d of %0d (%0d), samples %0d and %0d of %0d",
+        sample_cycles[first], sample_cycles[last], cycles, sample_hits[first] - sample_hits[0],
+        sample_hits[last] - sample_hits[0], window_leaves, leaves, first, last, sample_cycles.size());
+      if (sample_fills[last] != sample_fills[first])
+        fail($sformatf("%0d fills in the throughput window", sample_fills[last] - sample_fills[first]));
+      if (4 * leaves > cycles) fail($sformatf("%0d cached leaves in %0d cycles, more than one per window", leaves, cycles));
     end
     $display("FIGURE tests_per_cycle %0.2f", tests_per_cycle);
     $display("FIGURE window_start_ns %0d", window_start_ns);
     $display("FIGURE window_end_ns %0d", window_end_ns);
     if (tests_per_cycle < 16.0) fail($sformatf("%0.2f tests per cycle, below 16", tests_per_cycle));
 
-    snapshot();
-    read_counter(ADDR_LEAF_LAT_MAX, latency_max);
-    $display("FIGURE leaf_update_cycles_max %0d", latency_max);
-    if (latency_max > 32) fail($sformatf("leaf pop to tmax update took %0d cycles, above 32", latency_max));
-    if (latency_max == 0) fail("LEAF_LAT_MAX is zero after cached leaves");
     check_traffic_counters(0, 0);
+    if (leaf_latency_read == 0) fail("LEAF_LAT_MAX is zero after cached leaves");
     expect_counter(ADDR_LEAF_HITS, phase_size[phase_count - 1], "LEAF_HITS");
   endtask
 
@@ -1647,7 +1713,6 @@ module mti_tb;
     int warm [0:1];
     int cold [0:1];
     int again [0:1];
-    logic [31:0] latency_max;
     int fetches_before;
     load_case("sustained");
     l1_map(case_base[0], group_first[0], group_size[0], 1'b0);
@@ -1683,12 +1748,9 @@ module mti_tb;
       wait_results();
     end
 
-    snapshot();
-    read_counter(ADDR_LEAF_LAT_MAX, latency_max);
-    $display("slot: longest cached leaf pop to tmax update %0d cycles", latency_max);
-    if (latency_max > 32) fail($sformatf("leaf pop to tmax update took %0d cycles, above 32", latency_max));
-    if (latency_max == 0) fail("LEAF_LAT_MAX is zero after cached leaves");
     check_traffic_counters(0, 0);
+    $display("slot: longest cached leaf pop to tmax update %0d cycles", leaf_latency_read);
+    if (leaf_latency_read == 0) fail("LEAF_LAT_MAX is zero after cached leaves");
   endtask
 
   // run selection
@@ -1712,6 +1774,7 @@ module mti_tb;
     endcase
     if (pending_count != 0) fail($sformatf("%0d rays without a record at the end", pending_count));
     $display("FIGURE cycles %0d", core_cycle);
+    if (leaf_latency_worst > 0) $display("FIGURE leaf_update_cycles_max %0d", leaf_latency_worst);
     if (errors != 0) $error("BENCH FAIL: %0d errors in test %s", errors, test_name);
     else $display("BENCH PASS");
     $finish;
@@ -1723,7 +1786,7 @@ module mti_tb;
   initial begin
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
-    $error("BENCH FAIL: watchdog, test %s still running", test_name);
+    fail($sformatf("watchdog, test %s still running", test_name));
     $finish;
   end
 
