@@ -57,3 +57,11 @@ grid_10_8,mti_top,global route,-14.8,-46.2,+0.2,18,,12766.5,86461,top_final.rst
 grid_10_8,mti_top,route,+11.4,0.0,+4.7,,0,12766.5,86461,top_final.rst
 grid_10_8,mti_top,eco,+11.0,0.0,+9.6,,0,12806.1,86965,top_final.rst
 grid_10_8,mti_top,sign-off,+21.3,0.0,+9.2,,0,12806.1,,top_final.rst
+tied_inputs,mti_tile,route,+30.2,0.0,+8.1,0,0,4455.6,31426,synth_tied.rst
+gates_barred_B,mti_top,eco,+10.7,0.0,+12.5,3,0,13304.0,91047,top_closure.rst
+reduced_D,mti_top,eco,+4.8,0.0,+12.3,4,0,13528.8,95710,top_closure.rst
+reduced_D,mti_top,sign-off slack,+2.3,0.0,+11.9,,,13528.8,,top_closure.rst
+port_hold_G,mti_top,global route,-17.9,-35.4,-53.0,79,,13343.9,91754,top_closure.rst
+port_hold_G,mti_top,route,+22.0,0.0,-25.6,,0,13343.9,91754,top_closure.rst
+port_hold_G,mti_top,eco,+20.5,0.0,+10.6,,0,13589.4,94870,top_closure.rst
+port_hold_G,mti_top,sign-off slack,+22.3,0.0,+10.7,,,13589.4,,top_closure.rst
