@@ -157,14 +157,20 @@ include flow/backend.mk
 include flow/top_backend.mk
 -include ci.mk
 
-# every level from a clean checkout to GDS, then the sign-off command on each and the project's own checks.
-# a level whose stages are missing fails here, which is the honest state until its layout exists.
+# every level from a clean checkout to GDS, then the sign-off command on each and the project's own
+# checks. the tile's sign-off run overlaps the top's layout, and the rest runs one after
+# another, so that no two large sessions share the memory. every part runs whatever an earlier one gave.
+# the top's sign-off run took up to 30 GB at five jobs
+SIGNOFF_JOBS ?= 5
+
 signoff-mti_tile: final-mti_tile final-abstract
-	signoff run signoff/mti_tile.toml -j $(THREADS) --out $(BUILD)/signoff/mti_tile
+	signoff run signoff/mti_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_tile
 
-signoff-mti_top: signoff-mti_tile final-mti_top
-	signoff run signoff/mti_top.toml -j $(THREADS) --out $(BUILD)/signoff/mti_top
+signoff-mti_top: final-mti_tile final-abstract final-mti_top
+	signoff run signoff/mti_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_top
 
-signoff: signoff-mti_tile signoff-mti_top
-	$(MAKE) -k checks
+signoff:
+	@$(MAKE) -k -j 2 signoff-mti_tile final-mti_top; tile=$$?; \
+	  $(MAKE) -k signoff-mti_top checks; rest=$$?; \
+	  test $$tile -eq 0 -a $$rest -eq 0
 .PHONY: signoff signoff-mti_tile signoff-mti_top
