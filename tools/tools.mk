@@ -59,3 +59,21 @@ ci-equivalence: $(BUILD)/mti_tile/5_1_global_place.v
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -15 eqcheck.log; exit $$status
 .PHONY: ci-equivalence
+
+# cells and flops by unit, from a run that keeps each unit as a module. for counting only: nothing
+# downstream reads this netlist
+UNITS_mti_tile := mti_tile_lattice mti_tile_vertex mti_tile_edge mti_tile_norm mti_tile_recip mti_tile_interp
+UNITS_mti_top := mti_reset_sync mti_ahb mti_ray_in mti_ray_store mti_trav mti_leaf_queue mti_fetch mti_decoder \
+  mti_cache mti_bcast mti_hit_tree mti_result
+
+$(addprefix synth-units-,$(LEVELS)): synth-units-%:
+	mkdir -p $(BUILD)/$*/units && \
+	  SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$*/units SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
+	  SYNTH_LIBS="$(slow_libs) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_MAPPED="$(CELL_MAPS)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIR=/opt/signoff SYNTH_UNITS="$(UNITS_$*)" \
+	  $(GATESYN) tools/synth_units.tcl > $(BUILD)/$*/units/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
+	cat $(BUILD)/$*/units/synth_results.txt $(BUILD)/$*/units/units.txt
+.PHONY: $(addprefix synth-units-,$(LEVELS))
