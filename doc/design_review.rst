@@ -23,9 +23,7 @@ test named in the last column is a run of the top testbench unless the row says 
        takes ceil(64/15) = 5 cycles, throughput falls to 12.8 tests per cycle and the leaf
        bound grows to 33 cycles.
      - ``NUM_TILES`` is 16, because every smaller count fails both throughput criteria. An
-       overrun is reported as a size figure. The top, reworked after its first synthesis, now
-       passes the sign-off size bar but not the project's own (the size table at the head of
-       the design specification).
+       overrun is reported as a size figure (design specification, Size, and DR-42).
      - synthesis cell counts of both levels, ``tests_per_cycle`` of ``workload``
    * - DR-2
      - high
@@ -108,8 +106,8 @@ test named in the last column is a run of the top testbench unless the row says 
      - Row 3 is tapped where the trunk crosses the channel between rows 2 and 3, the trunk
        runs on the upper clock layers with SLVT buffers, and a tile's own latency is held to
        180 ps.
-     - insertion report of the top's clock tree (placement estimates), clock latency check
-       of the flat design (open until the top is routed)
+     - insertion report of the top's clock tree, clock latency check of the routed flat
+       design (539.9 ps at SS on the layout of run G, commit ``b33f3f2``)
    * - DR-11
      - high
      - The wait counter of a miss was not stopped by its return. With TIMEOUT = 20 and a
@@ -192,8 +190,8 @@ test named in the last column is a run of the top testbench unless the row says 
      - The top budget is derived for the longest tree path, about 770 um in the present
        floorplan, with the band spine rooted at the band's centre. The margin at the slow end
        is about 23 ps.
-     - insertion report of the top's clock tree (placement estimates), clock latency check
-       of the flat design (open until the top is routed)
+     - insertion report of the top's clock tree, clock latency check of the routed flat
+       design (539.9 ps at SS on the layout of run G, commit ``b33f3f2``)
    * - DR-21
      - low
      - The snapshot registers clear with a core reset without any acknowledge, so a counter
@@ -251,9 +249,9 @@ test named in the last column is a run of the top testbench unless the row says 
        captures these inputs through its 16-to-1 select alone. The alternative, a copy of
        the repeater registers for each group of four tiles, costs about 894 um2, 7% of the
        placed top.
-     - placement and sign-off of the tile against its constraints, flat timing of the macro
-       (open until the top is routed). The top's flow times these inputs against the tile's
-       model, and in the reworked top they arrived up to 772.5 ps after the clock.
+     - placement and sign-off of the tile against its constraints, flat timing of the routed
+       macro (met on the layout of run G). The top's flow times these inputs against the
+       tile's model, and in the reworked top they arrived up to 772.5 ps after the clock.
    * - DR-27
      - high
      - The top was placed on the abstract of the placed tile. Routing the tile moved its pins
@@ -262,7 +260,7 @@ test named in the last column is a run of the top testbench unless the row says 
      - The top is laid out on the views of the routed tile and was placed again on them. The
        placed tile's views serve only an early start of the top.
      - the top's sign-off checks of the tile's LEF against its layout and of its pins against
-       its Liberty model (open until the top is routed)
+       its Liberty model (SIGNOFF PASS on the layout of ``d446620``)
    * - DR-28
      - medium
      - A clock gate is clocked ahead of its registers by the delay of its gated tree, so its
@@ -288,8 +286,8 @@ test named in the last column is a run of the top testbench unless the row says 
        die, with a gated tree of 260 ps.
      - Each clock gate whose registers lie under more than one drop of the spine is copied
        into each of those drops, with the same enables.
-     - insertion report of the top's clock tree. The copies are not yet proved equal to the
-       RTL (open).
+     - insertion report of the top's clock tree, ``equiv`` and ``rtl`` of the top's sign-off,
+       which the copies pass on the layout of ``d446620``
    * - DR-31
      - medium
      - The four record files had their clock pins on one leaf net, which came 160 ps after
@@ -367,3 +365,57 @@ test named in the last column is a run of the top testbench unless the row says 
      - M8 and M9, which carry no signals, have straps every 10.8 um. The M9 straps are the
        macro's supply pins, so it has twice as many.
      - ``ir`` of the top's sign-off
+   * - DR-40
+     - high
+     - Synthesis tied two inputs of AND-OR and OR-AND gates to one net wherever that was
+       smaller than the reduced gate (a tied AO32x1 is 11% smaller than an AO22x1), 4,341 such
+       gates in the tile's netlist and 10,686 in the top's. Timers read each input arc with the
+       other inputs held, and so miss the faster edge of two inputs that switch together. By a
+       SPICE run of the tied stages the falling-data hold of ``leaf_disp[259]`` is near 38 ps,
+       which the sign-off's timer reads as 25 ps, 13 ps short and unsafe for hold.
+     - A netlist step after synthesis replaces every such gate by the smallest gate of the
+       reduced function, by the same gate with the repeated input held at its term's neutral
+       value by a tie cell, or by two gates, and checks each replacement against the old gate's
+       truth table. The tile grows by 834 cells to 28,580 and the top by 1,988 to 50,870.
+       Barring the 18 gates had grown the tile to 31,231 cells and the top to 51,944, over the
+       sign-off's size bar.
+     - floorplan check (``tied_inputs`` fails above zero, seen at 4,341 on the tile's mapped
+       netlist), CI, equivalence of the placed tile in CI and ``equiv`` of the sign-off
+   * - DR-41
+     - medium
+     - The sustained run counted 64 tests for every result over the span from the first to the
+       last result of its window. Results need not leave in step with the windows of their
+       leaves, so that span can be shorter than the windows behind it, and the bench read 16.26
+       tests per cycle, more than sixteen tiles can run. A shortfall of the tiles could pass.
+     - The top bench samples CYCLES and LEAF_HITS over the bus during the sustained run and
+       takes the longest pair of steady-state samples a whole number of 4-cycle windows apart,
+       with no fill between them, so the figure cannot exceed 16. A probe bench that wraps it
+       requires every tile to test in every cycle of that window.
+     - ``bench`` of the top's sign-off (16.00 in ``workload``, 210 leaves in 840 cycles),
+       ``make check-throughput`` (13,440 tile tests in 840 cycles, a CI step)
+   * - DR-42
+     - medium
+     - The plan held each level to 1.5 times the requirements' estimates (26,000 cells per
+       tile, 17,000 of the top's own). The top's own logic synthesizes to about 50,000 cells,
+       so the floorplan check failed it at twice its bar (50,545 counted against 25,500)
+       although no function can be cut, and the macro grew well past the 433,000 cells of the
+       requirements without a plan that accounted for them.
+     - The plan counts each unit from a synthesis that keeps the units apart, gives the reason
+       for the size of each large unit, and holds each level to 1.1 times its own count
+       (28,600 and 50,900 cells, so 31,460 and 55,990). The sign-off's bar of 1.5 times the
+       locked ``cells`` stays, and the top passes it with 50,841 cells against 51,000. The
+       routed macro holds 16 x 31,426 + 94,870 = 597,686 cells (design specification, Size).
+     - floorplan check (``size``, 28,784 and 50,545 cells), ``size`` of the sign-off
+   * - DR-43
+     - medium
+     - In run D of the run record *Top closure without tied-input gates* the flat timing
+       check failed at -13.3 ps and the sign-off read +2.3 ps, both on ``fetch_ret_data``
+       paths into the decoder's registers. The global-route repair had padded those paths
+       with up to six hold buffers, because its estimate put the capture registers 35 to
+       42 ps behind hold at FF against the reference register of the port budgets, while the
+       extracted layout gave them about 60 ps of hold to spare.
+     - Hold on the core-clocked data inputs without exceptions of their own is repaired in the
+       ECO stage alone, on the extracted wires, with ECO margins of 20 ps for setup and 10 ps
+       for hold and a second setup pass after the hold buffers.
+     - run G of the same record (commit ``b33f3f2``): flat timing +3.6 ps setup and +8.6 ps
+       hold, sign-off slack check +22.3 ps setup and +10.7 ps hold

@@ -9,119 +9,118 @@ at the south-east corner holds the SM's thermal and process monitor. The ports, 
 behaviour at the ports are specified in the interface specification, and the floorplan, power
 grid and clock plan are derived in the design specification.
 
-.. figure:: mti_top_place.png
+The present layout of both levels is run G of the run record *Top closure without tied-input gates*
+(commit ``b33f3f2``), built from netlists that hold no gate with one net on two inputs (design
+review, DR-40). Its whole sign-off is the run of ``make signoff`` on commit ``ed664ad``. The last
+layout that passed the whole sign-off is that of commit ``d446620``, and the figures that only a
+whole sign-off gives (power and static drop) come from it where they name it.
 
-   The placement of the reworked top: tiles in three rows, the hub band with the row of cache
-   SRAMs, the south-east annex and the keep-out.
+.. figure:: mti_top_final.png
 
-Hand-off views
---------------
+   The routed top: tiles in three rows, the hub band with the row of cache SRAMs, the south-east
+   annex and the keep-out.
 
-The macro's own views come from its routed top, which does not exist yet, so only the
-constraints can be handed off today. The tile, which the macro holds sixteen times, is routed
-and has every view, written the way the macro's will be. The top is laid out on the tile's
-routed views.
+Outline and orientation
+-----------------------
 
-============ ========================================== ==================================== ===============
-view         contents                                   mti_tile                             mti_top (macro)
-============ ========================================== ==================================== ===============
-GDS          merged layout, the macro's with its 16     built: 9_final.gds                   not built
-             tiles
-LEF          abstract with pins and obstructions, the   built: final_views/mti_tile.lef      not built
-             macro's with its supply pins on M9
-Liberty      timing model at SS (0.63 V, 100 C), TT     built: final_views/mti_tile_ss.lib,  not built
-             (0.70 V, 25 C) and FF (0.77 V, 0 C)        mti_tile_tt.lib and mti_tile_ff.lib
-netlist      routed netlist, the macro's with its       built: 9_final.v                     not built
-             tiles as blocks
-SPEF         parasitics of the routed layout            built: 9_final.spef                  not built
-SDC          constraints of both modes                  built                                built
-============ ========================================== ==================================== ===============
+The die runs from (0, 0) to (569.808, 356.400) um. Its height is a whole number of 2.16 um steps
+and its width of 0.432 um steps, so the outline sits on the row, site and track grids. The
+macro's cells and straps stay inside its core, from (5.022, 5.13) to (564.786, 351.27) um, and
+no pin lies inside the outline.
 
-The tile's files lie in build/mti_tile/ and are written by ``make final-mti_tile`` and
-``make final-abstract``. Each Liberty view is written from the routed database with its
-extracted parasitics, in a session of its own. The macro's constraints are
-constraints/mti_top.sdc with constraints/mti_top_func.sdc or constraints/mti_top_shift.sdc.
-``make synth-mti_top`` writes the synthesized netlist of the top (build/mti_top/synth.v),
-before scan and placement, for early use only.
+The macro may be placed in R0 or MY. A macro mirrored about the y axis presents its result port
+exactly where an unmirrored macro presents its ray port, so two SMs placed as mirror images can
+run the ray bus of one and the result bus of the other through the one channel between them on
+straight tracks of equal length, and the scan chains pass the same way. In MY the keep-out and
+the clock pin move to the south-west corner. MX and R180 are not allowed, because they would
+turn the fetch port away from the L1 and the clock, reset, AHB-Lite and test pins away from the
+SM's controllers.
 
-Each Liberty model must give every port's setup and hold and the clock latency within 10 ps
-of the routed block's own timing at its corner. The tile's models exist, but no script checks
-this yet.
+The abstract blocks M1 to M7 over the whole die except the keep-out, and M8 and M9 hold only the
+macro's supply straps. The macro needs no halo
+for its own cells. A placement halo of 2 um around the outline, as the macro keeps around its own
+SRAMs, leaves the chip's router room to reach the edge pins at their 0.336 um pitch.
 
-Outline and pins
-----------------
+Keep-out and monitor
+--------------------
 
-The die runs from (0, 0) to (569.808, 356.400) um and has no pins inside its outline. Its
-height is a whole number of 2.16 um steps and its width of 0.432 um steps, so the outline
-sits on the row, site and track grids.
+The keep-out covers x = 549.808 to 569.808 um and y = 0 to 20 um in R0. The macro places no cell
+there, has an obstruction on every routing layer from M1 to M9 over it in its own layout, and
+stops its rows and power straps at its edges. No pin lies on its 20 um of the south or east edge.
+The abstract leaves the keep-out open on every layer, so the chip places the monitor in it and
+routes to it from outside the macro.
+
+Pins
+----
 
 ======== ===== ==================================================== =========================================
 edge     pins  ports                                                placement
 ======== ===== ==================================================== =========================================
 west     227   ``ray_valid``, ``ray_ready``, ``ray_data[0]`` to     M4, from south to north in this order,
-               ``ray_data[191]``, ``scan_in[0]`` to ``scan_in[32]`` 0.336 um apart, within y = 184.968 to
-                                                                    266.304 um
+               ``ray_data[191]``, ``scan_in[0]`` to ``scan_in[32]`` 0.336 um apart, centres from y = 187.644
+                                                                    to 263.580 um
 east     131   ``res_valid``, ``res_ready``, ``res_data[95:0]``,    M4, each at exactly the y of its west
                ``scan_out[32:0]``                                   partner
-north    564   ``fetch_req_*``, ``fetch_ret_*``                     M7, within x = 230.76 to 339.05 um
-south    92    ``core_clk``                                         M7, at x = 548.808 um
-               ``scan_en``, ``test_mode``                           M7, at x = 283.73 and 285.78 um
+north    564   ``fetch_req_*``, ``fetch_ret_*``                     M7, centres within x = 230.800 to
+                                                                    338.960 um
+south    92    ``core_clk``                                         M7, at x = 548.816 um
+               ``scan_en``, ``test_mode``                           M7, at x = 283.728 and 285.776 um
                ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,    M7, within x = 384.66 to 546.81 um
                ``ahb_*``
 ======== ===== ==================================================== =========================================
 
-The order of the north and south pins inside their windows is chosen by the pin placer and is
-read from the LEF. The west and east offsets are fixed by the flow and checked by the
-floorplan check on every run.
-
-``res_data[n]`` lies at the same y as ``ray_data[n]``, ``res_valid`` and ``res_ready`` at the
-y of ``ray_valid`` and ``ray_ready``, and ``scan_out[n]`` at the y of ``scan_in[n]``. A macro
-mirrored about the y axis therefore presents its result port exactly where an unmirrored
-macro presents its ray port. Two SMs placed as mirror images can run the ray bus of one and
-the result bus of the other through the one channel between them on straight tracks of equal
-length, and the scan chains pass the same way. The east edge has no pins at the offsets of
+The offsets are those of R0. The order of the north and south pins inside their windows is
+chosen by the pin placer and is read from the LEF. The west and east offsets are fixed by the
+flow and checked by the floorplan check on every run. ``res_data[n]`` lies at the y of
+``ray_data[n]``, ``res_valid`` and ``res_ready`` at the y of ``ray_valid`` and ``ray_ready``, and
+``scan_out[n]`` at the y of ``scan_in[n]``. The east edge has no pins at the offsets of
 ``ray_data[96]`` to ``ray_data[191]``.
-
-Keep-out and monitor
---------------------
-
-The keep-out covers x = 549.808 to 569.808 um and y = 0 to 20 um. The macro places no cell
-there, has an obstruction on every routing layer from M1 to M9 over it, and stops its rows and
-power straps at its edges. No pin lies on its 20 um of the south or east edge. The chip
-places the monitor in the keep-out and routes to it from outside the macro.
 
 Power
 -----
 
-============ ============================================================================
-item         value
-============ ============================================================================
-supply pins  vertical M9 straps, 1.6 um wide, one VDD and one VSS every 21.6 um
-grid         M1 and M2 rails, M5 to M7 straps, M8 and M9 at 21.6 um
-IR drop      3% per rail (18.9 mV at 0.63 V) from the M9 pins to every cell, shared as
-             2.5% (15.75 mV) in the top and 0.5% (3.15 mV) in each tile
-SRAM loads   2.0 mW per 256x64 SRAM (nine) and 0.6 mW per 32x46 record file (four)
-============ ============================================================================
+The supply pins are the macro's M9 straps, 1.6 um wide and vertical, with a VDD and a VSS strap
+every 10.8 um (51 of each net). The abstract also names the M8 straps as supply pins. The chip's
+M9 or higher grid must meet the M9 straps at their pitch. Inside, M8 and M9 feed M7, M6 and M5
+straps down to the M1 and M2 rails, the tiles through their M5 straps, and the SRAMs and record
+files through their M4 pins.
 
-The macro's share of the IR drop starts at its M9 pins, so the chip grid's own drop up to
-those pins comes on top of it. The chip's M9 and higher grid must meet the M9 straps at
-their 21.6 um pitch. The routed tile's power and static drop have been measured (design
-specification, Power grid). The macro's total power and the top's drop have not, because the
-top is not routed yet.
+The macro takes 3% per rail of static drop (18.9 mV at 0.63 V) from its M9 pins to every cell,
+shared as 2.5% in the top and 0.5% in each tile. The chip grid's own drop up to the M9 pins comes
+on top of that share. The drop assumes 2.0 mW per 256x64 SRAM (nine) and 0.6 mW per 32x46 record
+file (four).
+
+=================================== ============= ===================================
+figure                              value         run
+=================================== ============= ===================================
+power at the typical corner         340.0 mW      sign-off of the top, ``d446620``
+static drop in the top, VDD, VSS    1.85%, 1.97%  sign-off of the top, ``d446620``
+static drop in a tile               0.10%         sign-off of the tile, ``4b3ac75``
+=================================== ============= ===================================
+
+The power counts each tile with the 13.83 mW of its own run. The tile's and the top's drops
+together come to at most 2.07% of the macro's 3%.
 
 Clocks
 ------
 
-``core_clk`` enters on the south edge at x = 548.808 um, 1 um west of the keep-out, where the
-macro's clock trunk starts. The insertion delay from this pin to every flop, tiles included,
-must not exceed 595 ps at SS and at FF, with at most 100 ps of skew. The macro's tree takes
-the whole budget, 180 ps of it inside each tile, and its latency will be stated in the
-Liberty models. The chip's tree delivers ``core_clk`` at the pin through a leaf buffer of BUFx8
-size or less, and must be balanced against that latency. On placement estimates the present
-tree meets the insertion limit but not the skew limit (design specification, Clocking).
+``core_clk`` enters on the south edge at x = 548.816 um, 1 um west of the keep-out, where the
+macro's clock trunk starts. The macro's tree takes the whole insertion budget from this pin to
+every flop, tiles included: at most 595 ps at SS and at FF, with at most 100 ps of skew. The
+chip's tree must be balanced against the latency that the Liberty models state for the pin. The
+macro is timed with a BUFx8 cell, a leaf buffer of the chip's tree, driving ``core_clk`` and
+``fabric_clk``, so the chip's driver must be at least as strong.
 
-``fabric_clk`` enters on the south edge under the annex, driven the same way. It is
-asynchronous to ``core_clk`` and has no insertion limit.
+=========== ================ ============== ================
+corner      insertion (ps)   skew (ps)      layout
+=========== ================ ============== ================
+SS          539.9            59.0           run G
+FF          380.2            69.0           run G
+=========== ================ ============== ================
+
+The figures are the project's clock check over the 56,539 flops of the routed macro, without the
+on-chip variation derates. ``fabric_clk`` enters on the south edge under the annex, driven the
+same way. It is asynchronous to ``core_clk`` and has no insertion limit.
 
 ============ ============ =========== ============ =============
 clock        functional   shift       setup        hold
@@ -156,9 +155,11 @@ ports                                                        clock      input   
 ============================================================ ========== ============ ======
 
 The functional budgets apply in both modes, and the scan budgets are 40% and 45% of the
-10 ns shift period. ``scan_en`` and ``test_mode`` are held at one value through
-each mode, and the flow gives them 20% of the core period so that they can come registered
-from the SM's test controller at the south edge.
+10 ns shift period. The hand-off constraints carry the budgets resolved against the routed
+macro's clock arrival. The tightest port paths are the ``fetch_ret_data`` inputs into the
+decoder, which meet their 550 ps with 3.6 ps to spare at SS when the whole macro is timed flat
+with the tiles' registers counted in the mean clock arrival (run G). The sign-off, which times
+the tiles as blocks, reads these paths 17 to 19 ps better.
 
 Resets and start-up
 -------------------
@@ -178,7 +179,8 @@ their valid is first asserted.
 A reset of one domain alone leaves the other running, with the outcomes given in the
 interface specification. At power-up software brings the macro up in this order:
 
-1. Hold both resets low for at least 20 ns with both clocks running, then release them.
+1. Hold both resets low for at least 20 ns with both clocks running, then release them. The L1
+   must be reset with them or have answered every fetch request by then.
 2. Poll STATUS until it reads 0x2 (core out of reset and idle, no transfer pending). The
    macro has then loaded its reset configuration (base 0, TIMEOUT 4096), and ``ray_ready``
    can already be high. The first read after a fabric reset returns 0 whatever the state, so
@@ -198,35 +200,85 @@ after the reset. A request that the L1 has lost keeps ``ray_ready`` low until bo
 resets are applied together. After a fabric reset alone software writes TIMEOUT, BASE_LO and
 BASE_HI again. Counter registers then read zero until the next SNAPSHOT write.
 
-Scan
-----
+AHB-Lite slave
+--------------
+
+The slave runs on ``fabric_clk`` (400 MHz) with ``fabric_rst_n`` as HRESETn. It has the ports
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+``ahb_hwdata[31:0]`` and ``ahb_hready`` in, and ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and
+``ahb_hresp`` out, whose outputs come from flops. There are no burst, protection or lock
+inputs, and ``ahb_htrans[0]`` is not read, because the slave treats NONSEQ and SEQ alike. It
+takes 32-bit word accesses only. A wrong size, an unknown address or a write to a read-only
+register gets the two-cycle ERROR response, and a read takes one wait state. A configuration write behind a pending one, and a counter read
+behind a SNAPSHOT write, wait with ``ahb_hreadyout`` low, so software polls STATUS first to
+avoid stalling the bus. The register map and the wait states are given in the interface
+specification.
+
+Test mode and scan
+------------------
 
 The macro has 33 scan chains, ``scan_in[n]`` on the west edge and ``scan_out[n]`` opposite
 on the east edge. Chains 0 to 31 are clocked by ``core_clk``, and chain 2k + i ends in chain i
-of tile k. Chain 32 holds the fabric-domain flops and is clocked by ``fabric_clk``. In shift
-mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
+of tile k. Chain 32 holds the 209 fabric-domain flops and is clocked by ``fabric_clk``. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. ``test_mode`` opens
+every clock gate, holds every SRAM disabled and both resets inactive.
 
-Every ASAP7 scan flop has only an inverting output, so the data inverts once at every flop
-of a chain. The chain lengths change with every placement and are delivered with the
-netlist. The longest chain of the present placement is given in the design specification
-(Scan).
+``scan_en`` and ``test_mode`` come registered from the SM's test controller at the south edge.
+They change only in test, at the shift period, so the macro gives their setup paths ten core
+periods. Every ASAP7 scan flop has only an inverting output, so the data inverts once at every
+flop of a chain. The chain lengths follow from the flop counts and are delivered with the
+netlist. Chains 0 to 31 hold at most 1,768 flops and chain 32 holds 209, so a full shift takes
+17.7 us at 100 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/`` from the routed top and tile of one
+checkout (stage ``9_final`` of each level), so every view comes from the layout of that commit.
+
+==================================== ===================================================================
+file                                 contents
+==================================== ===================================================================
+``mti_top.gds``                      the macro's layout, with the routed tile's GDS merged
+``mti_top.lef``                      abstract with the pins, obstructions on M1 to M7 over the die
+                                     except the keep-out, and VDD and VSS pins on the M8 and M9 straps
+``mti_top_ss.lib``, ``_tt``, ``_ff`` timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                                     (0.77 V, 0 C), each written from the routed top with its
+                                     extracted parasitics in a session of its own, without the driving
+                                     cells of the constraints
+``mti_top.v``, ``mti_tile.v``        routed netlists, the top's with its tiles as blocks
+``mti_top.spef``, ``mti_tile.spef``  parasitics of each level. The kit's extraction rules hold one
+                                     corner, so one file of each level serves all three
+``mti_top_func.sdc``, ``_shift``     constraints of the functional and the shift mode, with the port
+                                     budgets resolved on the routed top
+==================================== ===================================================================
+
+No set of these views has been built yet from a layout that passed the whole sign-off.
+
+Each Liberty model must give every port's setup and hold and the clock latency within 10 ps of
+the routed macro's own timing at its corner. ``make check-models`` compares a level's models with
+the routed level in the timer at SS, TT and FF. The tile's views of commit ``4b3ac75`` lie within
+1.0 ps of the routed tile at all three corners, and the check is being extended to the macro's
+models.
+
+The views leave out what the kit does not provide. The SRAMs and record files have a typical
+timing view only, which serves SS and FF with a 10% derate on its delays, so every timing figure
+through their pins is an estimate, in the models too. The kit ships no layout for them, so they
+are empty cells in the GDS, which the chip must fill with the real macros. The drop analysis
+feeds each of them at one node of its M4 pins and takes their power from the figures above, so
+the drop figures are estimates as well.
 
 Open items
 ----------
 
-* The top has a clock tree but no clean global route, so none of the macro's views except the
-  SDC is built, and the macro has no sign-off run (design specification, Routing and
-  sign-off).
-* After its clock tree the top misses setup on placement estimates, and the spread of its
-  register clock arrivals exceeds the skew limit (design specification, Clocking).
-* The top's own cells exceed the requirements' estimate, and the macro exceeds the
-  requirements' total (the size table at the head of the design specification).
-* Flat timing of the macro, the top's static IR drop and the correlation of the Liberty models
-  are not checked yet. Every timing figure of the top rests on placement estimates and on the
-  SRAMs' typical-only models.
-* The tile's parasitics leave 6,396 loads of 794 nets without a resistive path to their
-  drivers, so those nets are timed on their lumped capacitance.
-* The L1 latency rule of the interface specification is derived from the RTL and not yet
-  covered by a testbench run.
-* The flow constraints take the mean clock arrival from a procedure of the sign-off tools.
-  The hand-off SDC will carry the resolved values.
+* The design is not signed off. The present layout has passed the sign-off's slack and
+  electrical checks (setup +22.3 ps at SS, hold +10.7 ps at FF), and its power, static drop and
+  hand-off views come from the whole sign-off run of commit ``ed664ad``.
+* The sign-off's DRC checks a drawn sample of windows, 411 of the top's 2,052 windows of 10 um on
+  the layout of commit ``d446620``, judged on one draw.
+* The tile's parasitics of commit ``4b3ac75`` leave 6,396 loads of 794 nets without a resistive
+  path to their drivers, so those nets are timed on their lumped capacitance.
+* LEAF_LAT_MAX wraps at 64 where the interface specification asks it to saturate at 63. The
+  pipeline bounds the latency at 29 cycles, so no reachable value differs.
+* The L1 latency rule of the interface specification is derived from the RTL and not covered
+  by a testbench run.

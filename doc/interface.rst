@@ -160,11 +160,16 @@ address name         access reset       contents
 The counters count in the core domain, are 32 bits wide, wrap, and clear on a core reset. An
 event is counted one cycle after it occurs, and CYCLES is zero in the first cycle after the
 core reset ends. A counter register returns the value captured by the last snapshot, or zero
-when no snapshot has been taken since the last reset of either domain.
-LEAF_LAT_MAX counts from the cycle in which a cached leaf pops to the first cycle in which
-its ray's tmax register holds the result, and it saturates at 63. BASE_HI reads the committed
-high word and BASE_LO the staged low word, so after a BASE_LO write that no BASE_HI write has
-followed the two do not read back the base in use.
+when no snapshot has been taken since the last reset of either domain. BASE_HI reads the
+committed high word and BASE_LO the staged low word, so after a BASE_LO write that no BASE_HI
+write has followed the two do not read back the base in use.
+
+LEAF_LAT_MAX holds in bits [5:0] the longest latency of a cached leaf since the core reset, from
+the cycle in which the leaf pops to the first cycle in which its ray's tmax register holds the
+result. A snapshot captures it with the counters, and it should saturate at 63. The present RTL
+takes the latency as the difference of two 6-bit cycle stamps, so a latency of 64 cycles or more
+would read modulo 64. The pipeline bounds the latency at 29 cycles (design specification, Latency
+of a cached leaf), so no reachable value differs.
 
 Bus timing
 ~~~~~~~~~~

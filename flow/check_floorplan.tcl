@@ -21,7 +21,7 @@ set routing_top [dict create mti_tile M5 mti_top M7]
 set supply_top [dict create mti_tile M5 mti_top M9]
 set chain_count [dict create mti_tile 2 mti_top 33]
 # planned cells of each level from the synthesis of the present RTL, with 10% for synthesis settings:
-# the top's count moved by 4.9% between medium and high effort, and either level's by up to 2% with its
+# the top's count moved by 4.9% between medium and high effort, and either level's by 3% to 6% with its
 # units kept as modules
 set planned_cells [dict create mti_tile 28600 mti_top 50900]
 set size_ratio 1.1

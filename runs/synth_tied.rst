@@ -57,7 +57,7 @@ in the end.
 level      reduced   gates added tie cells    area (um2)  cells after
 =========  ========  ==========  ===========  ==========  ============
 mti_tile   4,341     511         323          +126.7      28,580
-mti_top    10,686    1,767       221          +329.3      50,649
+mti_top    10,686    1,767       221          +329.3      50,870
 =========  ========  ==========  ===========  ==========  ============
 
 The sign-off size check then passes at the top (50,841 cells against 51,000, ``signoff --only

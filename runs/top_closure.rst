@@ -70,7 +70,7 @@ its mean clock arrival counts the 44,784 tile registers, which the sign-off's bl
 
 Other figures of run G: global route 79 tracks over the 10% reserve on edges that all have free
 tracks (the gate allows 200), clock insertion 539.9 ps and skew 59.0 ps at SS, 380.2 ps and
-69.0 ps at FF over 56,539 flops, SLVT 20.7% of the top's cell area (macro 14.1%).
+69.0 ps at FF over 56,539 flops, SLVT 20.7% of the top's cells (macro 14.1%).
 
 Not checked
 -----------

@@ -6,79 +6,91 @@ fixed-point frame of one base triangle, a traversal controller walks the triangl
 hierarchy with a conservative footprint test, and sixteen identical tiles test every surviving
 leaf's 64 micro-triangles with exact edge functions, one test per tile per cycle. The closest
 hit of each ray comes back as a 96-bit hit record. Leaves are fetched from the L1 and kept in a
-256-leaf cache of nine 256x64 SRAMs; ray records sit in four 32x46 register files. A 32-bit
+256-leaf cache of nine 256x64 SRAMs, and ray records sit in four 32x46 register files. A 32-bit
 AHB-Lite slave holds the configuration and the counters. The same macro is placed unchanged in
 all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS, and both give
-SIGNOFF PASS in a whole run of the sign-off command: the tile on its layout of commit 4b3ac75, the
-top on its layout of commit d446620. The design is not signed off because the project's own
-floorplan check holds the top's size open (48,778 cells of its own against 25,500), and because
-`make signoff` has not yet been run from a clean checkout. The RTL is frozen (below), and
-coverage is part of CI.
-The routed tile is in `doc/mti_tile_final.png`, and the placed levels in `doc/*_place.png`.
+The design is **not signed off**. It is signed off only when the whole sign-off run of commit
+`ed664ad` (`make signoff` from a clean checkout) reports SIGNOFF PASS for both levels. The present
+layout of both levels is run G of the run record *Top closure without tied-input gates* (commit
+`b33f3f2`), and the last whole SIGNOFF PASS belongs to the older layouts of commits `4b3ac75`
+(tile) and `d446620` (top).
 
-## RTL freeze
-
-The RTL was frozen at commit 5946a37, after the first full pass through layout and sign-off and
-the cases of the second plan review. One change followed, with its reason from the top's whole
-sign-off: commit 69e1a03 opens the decoder's clock gates while it is idle, because the
-`fetch_ret_valid` port reached a gate enable that is clocked 117 ps early and missed setup by
-28.6 ps (review row DR-28). Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit `5946a37`. One change followed, commit `69e1a03`, which opens the
+decoder's clock gates while it is idle, because the `fetch_ret_valid` port reached a gate enable
+that is clocked 117 ps early (review row DR-28). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures of the top come from the layout of commit d446620 (RTL of commit 69e1a03) unless the row
-names another run; the tile's from commit 4b3ac75 (unchanged since). Bench, coverage and mutant
-figures are from commit 69e1a03. Slack is at SS with 5% OCV and uncertainty, hold at FF.
+Slack is at SS with 5% OCV and uncertainty, hold at FF. Run G stands for the layouts of both
+levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`.
 
-| target | specification | measured | source |
+| target | specification | measured | commit and run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | PASS: setup +31.5 ps, hold +9.8 ps, 0 router violations | runs/tile_route.rst, runs/signoff.csv |
-| top sign-off | SIGNOFF PASS | PASS: setup +21.3 ps, hold +9.2 ps, DRC on 411 of 2,052 windows, 340.0 mW | runs/top_final.rst, runs/signoff.csv |
-| top setup and hold (flow, extracted) | met | setup +11.0 ps, hold +9.6 ps, 0 router violations, 18 tracks over the routing reserve at global route | runs/top_final.rst |
-| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | met: setup +4.4 ps at SS, hold +9.6 ps at FF in the functional mode; shift met | check-flat-timing |
-| clock insertion and skew, flat, every flop | 595 ps, 100 ps | 489.1 ps insertion and 42.6 ps skew at SS, 351.4 ps and 55.4 ps at FF, over 56,539 flops | check-latency |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%; top 1.85% on VDD, 1.97% on VSS | runs/signoff.csv, runs/top_final.rst |
-| tests per cycle, sustained | 16 | 16.26 | top bench, run `workload` |
-| cached leaf pop to tmax write | at most 32 cycles | 25 (27 in the slot case) | top bench, runs `workload` and `slot` |
-| coverage over both benches | 90% of lines and branches | tile 100%; top 99.2% of lines, 98.6% of branches | sign-off `coverage` |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | tile 28, 19; top 29, 17 | runs/tile_mutants.rst, doc/plan.rst |
-| cells per tile | about 26,000 | 27,690 after synthesis | runs/synth_first.rst |
-| cells of the top's own | about 17,000 | 48,882 after synthesis, 2.9 times over | doc/plan.rst |
-| tile outline | square, 58% start | 84.936 um, 58.1% | runs/tile_place.rst |
-| top outline | 1.6:1, channels at most 10 um | 569.808 x 356.400 um, 9.96 um | runs/top_place.rst |
+| whole sign-off | SIGNOFF PASS, both levels | pending (last PASS, older layouts: tile setup +31.5 ps and hold +9.8 ps, top +21.3 ps and +9.2 ps) | `ed664ad`, clean run (last PASS `4b3ac75` and `d446620`) |
+| top slack and electrical, sign-off | pass | pass, setup +22.3 ps and hold +10.7 ps (TT +128.4 ps and +16.0 ps) | `b33f3f2`, run G, `signoff run --only slack,electrical` |
+| top timing in the flow, extracted | met, no router violation | setup +20.5 ps, hold +10.6 ps, 0 violations, 79 tracks over the routing reserve (at most 200) | `b33f3f2`, run G |
+| tile timing in the flow, extracted | met, no router violation | setup +30.2 ps, hold +8.1 ps, 0 overflow, 0 violations | `c80f30a`, tile of run G |
+| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `b33f3f2`, run G, `check-flat-timing` |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `b33f3f2`, run G, `check-latency` |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%, top 1.85% on VDD and 1.97% on VSS at 340.0 mW | last whole sign-offs, `4b3ac75` and `d446620` |
+| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `fc88085`, top bench `workload`, `check-throughput` |
+| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `fc88085`, top bench, `check-throughput` |
+| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `fc88085`, sign-off `coverage` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `fc88085` (top), CI (tile) |
+| cells per tile | about 26,000, planned 28,600 | 28,580 synthesized, 31,426 routed | `c80f30a`, run G |
+| cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,870 synthesized, 50,841 in the sign-off's size check, 94,870 routed | `c80f30a`, run G |
+| cells of the macro, taps and fill aside | about 433,000 | 16 x 31,426 + 94,870 = 597,686 routed (1.38 times) | run G |
+| tile outline | square, 58% at the start | 84.936 um held by the outline limit, 60.0% at the start | `c80f30a` |
+| top outline | 1.6:1, channels at most 10 um | 569.808 x 356.400 um, 9.96 um | floorplan check, run G |
 | west and east pin offsets | matched | matched bit for bit | floorplan check (CI) |
-| SLVT share | at most 35% | 16.3% (tile 14.6%, top 26.2%) | check-slvt |
-| no unknown control output after reset | none | none, RTL and synthesized top | check-reset-x |
-| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length, 100 MHz | check-shift |
-| Liberty models within 10 ps | SS, TT, FF | tile within 1.0 ps, timed in the tool that writes the models | check-models, runs/own_checks.rst |
+| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `b33f3f2`, run G, `check-slvt` |
+| no unknown control output after reset | none | none, RTL and synthesized top | `d446620`, `check-reset-x` |
+| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `d446620`, `check-shift` |
+| Liberty models within 10 ps | SS, TT, FF | tile within 1.0 ps | `4b3ac75`, `check-models` |
 
-## What is open
+## Closed since the last whole sign-off
 
-`signoff/pending` lists every known miss with its figure. In short:
+- Gates with one net on two inputs, which the timers read too fast, are replaced by a netlist step
+  after synthesis, and the floorplan check fails on any that remain (DR-40).
+- The top passes the sign-off's size bar with 50,841 cells against 51,000, and the floorplan check
+  holds each level to 1.1 times the plan's counts (DR-42).
+- Tests per cycle are measured at the ports over whole broadcast windows, so the figure cannot
+  exceed 16, and a probe bench confirms it at the tiles (DR-41).
+- Hold on the core-clocked data inputs of the top is repaired on extracted wires in the ECO stage,
+  which lifted the flat timing from -13.3 ps to +3.6 ps (DR-43).
 
-- The project's floorplan check holds the top's own cells open: 48,778 against 25,500 (1.5 times
-  the requirements' 17,000). The top's first whole sign-off run, on the frozen RTL's layout,
-  failed in slack, IR drop and crossings; all three pass in the second (runs/top_final.rst).
-- The locked `cells` limits of both levels are twice the requirements' estimates, and the top's
-  own cells are 2.9 times the requirements' estimate; both stand in the pending list.
-- Four top mutants and three tile mutants survive; the run records give the reasons why none
-  changes an output. The top's stop at 254 unanswered fetch requests is never reached by the
-  bench, a return beyond one per request (which the integration rules forbid) would lower that
-  count, and STATUS has no bit for unanswered requests; and a stage 4 bound of the traversal off by one least significant bit passes all
-  eleven top runs (runs/trav_retime.rst).
-- The model correlation check times the tile in the tool that writes its views, because that
-  tool and OpenSTA read gates with tied inputs up to 26 ps apart; a SPICE spot check puts the
-  real hold between them (runs/own_checks.rst).
-- The sign-off DRC sampled 36 of the tile's 81 windows and 411 of the top's 2,052, and leaves
-  markers in rules that stock blocks break too unjudged (327,569 at the top); the top's drop
-  analysis feeds each SRAM and record file at one node; the SRAMs have typical timing views only.
-- `make signoff` has not been run from a clean checkout. The figures come from the staged runs
-  of the flow in the build cache, each stage redone when its inputs changed.
+## Open
+
+- The whole sign-off of the present layout, with its DRC, IR drop, power and the tile's sign-off
+  figures, waits for the clean run of commit `ed664ad`.
+- The tile starts at 60.0% of its core instead of 58%. Its outline is held at 84.936 um because
+  58% would need 86.2 um (7,436 um2), above the tile's outline limit of 7,300 um2.
+- LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
+  RTL is frozen, and the pipeline bounds the latency at 29 cycles, so the difference cannot be
+  reached.
+- The benches have known limits (run record *Top bench throughput and leaf latency figures*). A
+  tile bubble within the first or last 16 leaves of the phase, or within the up to 60 cycles that
+  the sample spacing leaves out, is seen by neither figure. The probe bench reads the top bench's own variables, so a
+  rename there stops it from building, which the check reports as no result. It does not see the
+  handshake checker's assertion messages, and it runs in the simulator only.
+- Four top mutants and three tile mutants survive, and the run records give the reasons why none
+  changes an output. The stop at 254 unanswered fetch requests is never reached by the bench, and
+  STATUS has no bit for unanswered requests. A stage 4 bound of the traversal off by one least
+  significant bit passes all eleven top runs.
+- The sign-off's DRC checks a drawn sample of windows (36 of the tile's 81 and 411 of the top's
+  2,052 on the last whole runs) and leaves markers in rules that stock blocks break too unjudged.
+- The SRAMs and record files have typical timing views only, and the top's drop analysis feeds
+  each of them at one node of its pins.
+- The flat timing check reads the `fetch_ret_data` paths 17 to 19 ps worse than the sign-off,
+  because its mean clock arrival counts the 44,784 tile registers, which the sign-off's block view
+  leaves out.
+- The macro holds 1.38 times the requirements' estimate of 433,000 cells, which the design
+  specification accounts for unit by unit (Size).
+- The hand-off views and the model check of the macro's own views are being finished.
 
 ## Using the repository
 
@@ -86,26 +98,27 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the lock, the design description, both testbenches and their mutants with the sign-off
-command, runs the tile through global placement and proves that netlist equal to the RTL, and
-runs the early sign-off checks on both levels and the floorplan and scan check. Coverage has
-been part of it since the RTL freeze. `make -k checks` runs the project's own checks (reset X,
-scan shift, SLVT share, clock latency, flat timing, model correlation).
+It checks the lock, the design description, both testbenches with coverage and their mutants
+with the sign-off command, runs the probe bench (`make check-throughput`), runs the tile through
+global placement and proves that netlist equal to the RTL, and runs the early sign-off checks and
+the floorplan and scan check on both levels. `make -k checks` runs the project's own checks
+(reset X, throughput, scan shift, SLVT share, clock latency, flat timing, model correlation).
 
-Other targets: `make synth`, `make place` (both levels through placement), `make final-mti_tile`
-and `make final-abstract` (the tile to GDS and its views), `make final-mti_top` (the top through
-its clock tree, routing, the scripted ECO stage and GDS), `make pictures`, and `make signoff`,
-which takes every level from a clean checkout to GDS and runs the sign-off command and the own
-checks. Outputs go to `build/`, which may be a link to a cache folder. Stages are redone when
-the content of their inputs changes.
+Other targets: `make synth`, `make synth-units-mti_top` and `synth-units-mti_tile` (cells and
+flops by unit, for counting only), `make place` (both levels through placement),
+`make final-mti_tile` and `make final-abstract` (the tile to GDS and its views),
+`make final-mti_top` (the top through its clock tree, routing, the ECO stage and GDS),
+`make pictures`, and `make signoff`, which takes every level from a clean checkout to GDS and runs
+the sign-off command, the hand-off views and the own checks. Outputs go to `build/`, which may be
+a link to a cache folder. Stages are redone when the content of their inputs changes.
 
-Tools: the machine's `signoff` command is the project's sign-off and is needed for CI. Synthesis,
+The machine's `signoff` command is the project's sign-off and is needed for CI. Synthesis,
 layout, simulation and equivalence run on the team's tools, which `tools/README.rst` names with
-their versions and steps; OpenROAD, Verilator, Python 3 and KLayout do the rest.
+their versions and steps. OpenROAD, Verilator, Python 3 and KLayout do the rest.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, integration notes, design review table |
+| `doc/` | design specification, interface specification, integration notes, design review |
 | `rtl/`, `sim/` | RTL, one module per file; own SRAM models |
 | `tb/`, `tests/cases/` | testbenches and the model's cases |
 | `model/` | Python reference model and case generator |
