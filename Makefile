@@ -155,10 +155,11 @@ ci-place: $(BUILD)/mti_tile/4_scan.odb
 
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk
 -include ci.mk
 
-# every level from a clean checkout to GDS, then the sign-off command on each and the project's own
-# checks. the tile's sign-off run overlaps the top's layout, and the rest runs one after
+# every level from a clean checkout to GDS, then the sign-off command on each, the hand-off views and the
+# project's own checks. the tile's sign-off run overlaps the top's layout, and the rest runs one after
 # another, so that no two large sessions share the memory. every part runs whatever an earlier one gave.
 # the top's sign-off run took up to 30 GB at five jobs
 SIGNOFF_JOBS ?= 5
@@ -171,6 +172,6 @@ signoff-mti_top: final-mti_tile final-abstract final-mti_top
 
 signoff:
 	@$(MAKE) -k -j 2 signoff-mti_tile final-mti_top; tile=$$?; \
-	  $(MAKE) -k signoff-mti_top checks; rest=$$?; \
+	  $(MAKE) -k signoff-mti_top handoff checks; rest=$$?; \
 	  test $$tile -eq 0 -a $$rest -eq 0
 .PHONY: signoff signoff-mti_tile signoff-mti_top

@@ -17,7 +17,6 @@ SHIFT_SDC := constraints/mti_top_shift.sdc constraints/mti_top.sdc
 
 # stages after placement, latest last
 latest_def = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))
-latest_stage = $(basename $(notdir $(call latest_def,$(1))))
 routed_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.spef)))))
 stage_spef = $(wildcard $(BUILD)/$(1)/$(2).spef)
 
@@ -89,21 +88,20 @@ check-shift: $(CELL_MODELS)
 check-slvt:
 	@python3 checks/slvt_share.py --tile "$(call latest_def,mti_tile)" --top "$(call latest_def,mti_top)" --limit $(SLVT_LIMIT_PCT)
 
-# core clock insertion delay and skew of the flat design at the latest stage of each level
+# core clock insertion delay and skew of the flat design on the final databases of both levels
 LATENCY_DIR := $(CHECK_DIR)/clock_latency
-TILE_STAGE = $(call latest_stage,mti_tile)
-TOP_STAGE = $(call latest_stage,mti_top)
+LATENCY_STAGE := 9_final
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) TILE_NETLIST=$(call level_netlist,mti_tile,$(1)) TOP_NETLIST=$(call level_netlist,mti_top,$(2)) \
   TILE_SPEF=$(call stage_spef,mti_tile,$(1)) TOP_SPEF=$(call stage_spef,mti_top,$(2))
 
 check-latency:
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	@$(call require,clock_latency,$(call latest_def,mti_tile),a placed DEF of mti_tile)
-	@$(call require,clock_latency,$(call latest_def,mti_top),a placed DEF of mti_top)
-	@$(call netlists,clock_latency,$(call level_netlist,mti_tile,$(TILE_STAGE)) $(call level_netlist,mti_top,$(TOP_STAGE)))
-	@echo "clock_latency: mti_tile at $(TILE_STAGE), mti_top at $(TOP_STAGE)"
+	@$(foreach level,mti_tile mti_top,$(foreach type,def spef,\
+	  $(call require,clock_latency,$(wildcard $(BUILD)/$(level)/$(LATENCY_STAGE).$(type)),$(BUILD)/$(level)/$(LATENCY_STAGE).$(type)) &&)) true
+	@$(call netlists,clock_latency,$(call level_netlist,mti_tile,$(LATENCY_STAGE)) $(call level_netlist,mti_top,$(LATENCY_STAGE)))
+	@echo "clock_latency: mti_tile and mti_top at $(LATENCY_STAGE)"
 	@for corner in SS FF; do \
-	  $(call check_session,checks/clock_latency.tcl,$(LATENCY_DIR)/$$corner.log,$(call flat_settings,$(TILE_STAGE),$(TOP_STAGE)) \
+	  $(call check_session,checks/clock_latency.tcl,$(LATENCY_DIR)/$$corner.log,$(call flat_settings,$(LATENCY_STAGE),$(LATENCY_STAGE)) \
 	    CORNER=$$corner SDC_FILES="$(FUNC_SDC)" LATENCY_LIMIT_PS=$(LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)) & \
 	done; wait
 	@python3 checks/verdict.py clock_latency =$(LATENCY_DIR)/SS.log =$(LATENCY_DIR)/FF.log
@@ -127,29 +125,62 @@ check-flat-timing:
 	done
 	@python3 checks/verdict.py flat_timing $(foreach mode,func shift,$(foreach corner,SS FF,=$(FLAT_DIR)/$(mode)_$(corner).log))
 
-# each corner's Liberty model of a level against the routed level itself
-MODEL_LEVEL ?= mti_tile
-MODEL_STAGE ?= 9_final
-MODEL_DIR ?= $(BUILD)/$(MODEL_LEVEL)/final_views
+# each corner's Liberty model against the routed level in OpenSTA: the tile alone, the macro flat with
+# the netlists and parasitics of its hand-off
+STA ?= sta
 MODEL_LIMIT_PS := 10
 MODEL_POINTS := 0/6 40/20
+MODEL_CORNERS := SS TT FF
 MODEL_CHECK_DIR := $(CHECK_DIR)/model_correlation
-model_settings = LEVEL=$(MODEL_LEVEL) BUILD_DIR=$(BUILD)/$(MODEL_LEVEL) SDC_FILE=$(SDC_$(MODEL_LEVEL)) CORNER=$(1) \
-  MODEL=$(MODEL_DIR)/$(MODEL_LEVEL)_$(2).lib NETLIST=$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v \
-  SPEF=$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef MODEL_LIMIT_PS=$(MODEL_LIMIT_PS) MODEL_POINTS="$(MODEL_POINTS)" \
-  WORK_DIR=$(MODEL_CHECK_DIR)
+MODEL_TILE_VIEWS := $(BUILD)/mti_tile/final_views
+MODEL_INPUTS_mti_tile = $(foreach corner,ss tt ff,$(MODEL_TILE_VIEWS)/mti_tile_$(corner).lib) \
+  $(BUILD)/mti_tile/9_final.v $(BUILD)/mti_tile/9_final.spef
+MODEL_INPUTS_mti_top = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/mti_top_$(corner).lib) \
+  $(addprefix $(HANDOFF_DIR)/,mti_top.v mti_tile.v mti_top.spef mti_tile.spef)
+model_settings_mti_tile = MODEL=$(MODEL_TILE_VIEWS)/mti_tile_$(1).lib \
+  TILE_NETLIST=$(BUILD)/mti_tile/9_final.v TILE_SPEF=$(BUILD)/mti_tile/9_final.spef
+model_settings_mti_top = MODEL=$(HANDOFF_DIR)/mti_top_$(1).lib \
+  TILE_NETLIST=$(HANDOFF_DIR)/mti_tile.v TOP_NETLIST=$(HANDOFF_DIR)/mti_top.v \
+  TILE_SPEF=$(HANDOFF_DIR)/mti_tile.spef TOP_SPEF=$(HANDOFF_DIR)/mti_top.spef
 
-# the level is timed by the layout tool, which writes the models, because OpenSTA times tied inputs
-# of a gate one at a time and so reads up to 26 ps less hold on such paths
+# script, log, settings
+timing_session = $(3) timeout $(MODEL_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# the corners of one level one after another, since the flat macro takes some 10 GB and up to an hour
+# a session. a level with an input missing gets a failing line instead.
+MODEL_TIMEOUT ?= 5400
+define model_level
+missing=$$(for file in $(MODEL_INPUTS_$(1)); do test -s $$file || echo $$file; done | head -1); \
+for corner in $(MODEL_CORNERS); do \
+  log=$(MODEL_CHECK_DIR)/$(1)_$$corner.log; \
+  if test -n "$$missing"; then \
+    echo "FAIL model_correlation: $(1) $$corner not timed, $$missing is missing" > $$log; \
+  else \
+    $(call timing_session,checks/model_correlation.tcl,$$log,LEVEL=$(1) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+      SDC_FILE=$(SDC_$(1)) $(call model_settings_$(1),$$(echo $$corner | tr A-Z a-z)) \
+      MODEL_LIMIT_PS=$(MODEL_LIMIT_PS) MODEL_POINTS="$(MODEL_POINTS)" WORK_DIR=$(MODEL_CHECK_DIR)); \
+  fi; \
+done
+endef
+
 check-models:
 	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
-	@$(call require,model_correlation,$(wildcard $(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v),$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).v)
-	@$(call require,model_correlation,$(wildcard $(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef),$(BUILD)/$(MODEL_LEVEL)/$(MODEL_STAGE).spef)
-	@for corner in SS TT FF; do \
-	  $(call check_session,checks/model_correlation.tcl,$(MODEL_CHECK_DIR)/$$corner.log,$(call model_settings,$$corner,$$(echo $$corner | tr A-Z a-z))) & \
-	done; wait
-	@python3 checks/verdict.py model_correlation =$(MODEL_CHECK_DIR)/SS.log =$(MODEL_CHECK_DIR)/TT.log =$(MODEL_CHECK_DIR)/FF.log
+	@$(call model_level,mti_tile)
+	@$(call model_level,mti_top)
+	@python3 checks/verdict.py model_correlation $(foreach level,mti_tile mti_top,$(foreach corner,$(MODEL_CORNERS),=$(MODEL_CHECK_DIR)/$(level)_$(corner).log))
 
-checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models
+# pins, obstructions and supply pins of the hand-off abstract, and the cells of the routed top's DEF
+PIN_CHECK_DIR := $(CHECK_DIR)/pin_offsets
+KEEPOUT_UM := 20
+CLOCK_OFFSET_UM := 1.0
 
-.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models checks
+check-pins:
+	@rm -rf $(PIN_CHECK_DIR) && mkdir -p $(PIN_CHECK_DIR)
+	@python3 checks/pin_offsets.py --lef $(HANDOFF_DIR)/mti_top.lef --def $(BUILD)/mti_top/9_final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	  $(BLOCK_VIEW_DIR)/mti_tile.lef --keepout $(KEEPOUT_UM) --clock-offset $(CLOCK_OFFSET_UM) > $(PIN_CHECK_DIR)/pins.log 2>&1; \
+	  python3 checks/verdict.py pin_offsets =$(PIN_CHECK_DIR)/pins.log
+
+checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models check-pins
+
+.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models check-pins checks
