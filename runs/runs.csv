@@ -65,3 +65,6 @@ port_hold_G,mti_top,global route,-17.9,-35.4,-53.0,79,,13343.9,91754,top_closure
 port_hold_G,mti_top,route,+22.0,0.0,-25.6,,0,13343.9,91754,top_closure.rst
 port_hold_G,mti_top,eco,+20.5,0.0,+10.6,,0,13589.4,94870,top_closure.rst
 port_hold_G,mti_top,sign-off slack,+22.3,0.0,+10.7,,,13589.4,,top_closure.rst
+clean_ed664ad,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,clean_signoff.rst
+clean_ed664ad,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,clean_signoff.rst
+clean_ed664ad,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,clean_signoff.rst

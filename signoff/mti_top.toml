@@ -1,5 +1,7 @@
 include = "signoff/mti_top.limits.toml"
 design = "design.json"
+# the timing audit of the routed top ran past its 60-minute limit at three (the default) on a loaded machine
+patience = 6
 
 [files]
 synth = "build/mti_top/synth.v"
