@@ -12,11 +12,18 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The design is **not signed off**. It is signed off only when the whole sign-off run of commit
-`ed664ad` (`make signoff` from a clean checkout) reports SIGNOFF PASS for both levels. The present
-layout of both levels is run G of the run record *Top closure without tied-input gates* (commit
-`b33f3f2`), and the last whole SIGNOFF PASS belongs to the older layouts of commits `4b3ac75`
-(tile) and `d446620` (top).
+The routed top of run G (commit `b33f3f2`), drawn by `make pictures`.
+
+The design is **not signed off**. `make signoff` of commit `ed664ad`, started from a clean checkout
+on an empty build folder, rebuilt both levels exactly as run G of the run record *Top closure
+without tied-input gates*. Its sign-off runs failed on the `record` check, whose figures were
+those of the previous layouts. Run again on the same build with `--record`, the tile gives SIGNOFF
+PASS, and the top passes 24 checks and fails five: the timing audit behind `clocks`, `sdc`,
+`constrained` and `exceptions` ran past its 60-minute limit, and `levels` read the tile's first
+report (run record *Sign-off from a clean checkout*). All seven own checks of `ed664ad` passed on
+that build. The configuration now gives the top's tools twice the time, and a new clean run of the
+present commit is the next step. The last whole SIGNOFF PASS of the top belongs to the older layout
+of commit `d446620`.
 
 The RTL was frozen at commit `5946a37`. One change followed, commit `69e1a03`, which opens the
 decoder's clock gates while it is idle, because the `fetch_ret_valid` port reached a gate enable
@@ -30,13 +37,13 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS, both levels | pending (last PASS, older layouts: tile setup +31.5 ps and hold +9.8 ps, top +21.3 ps and +9.2 ps) | `ed664ad`, clean run (last PASS `4b3ac75` and `d446620`) |
+| whole sign-off | SIGNOFF PASS, both levels | tile PASS: setup +34.8 ps, hold +7.5 ps. Top FAIL: 24 checks pass (setup +22.3 ps, hold +10.7 ps, DRC 0 on 411 of 2,052 windows, 0 router violations), the timing audit timed out, `levels` read a stale tile report | `ed664ad`, clean build, runs with `--record` |
 | top slack and electrical, sign-off | pass | pass, setup +22.3 ps and hold +10.7 ps (TT +128.4 ps and +16.0 ps) | `b33f3f2`, run G, `signoff run --only slack,electrical` |
 | top timing in the flow, extracted | met, no router violation | setup +20.5 ps, hold +10.6 ps, 0 violations, 79 tracks over the routing reserve (at most 200) | `b33f3f2`, run G |
 | tile timing in the flow, extracted | met, no router violation | setup +30.2 ps, hold +8.1 ps, 0 overflow, 0 violations | `c80f30a`, tile of run G |
 | flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `b33f3f2`, run G, `check-flat-timing` |
 | clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `b33f3f2`, run G, `check-latency` |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.10%, top 1.85% on VDD and 1.97% on VSS at 340.0 mW | last whole sign-offs, `4b3ac75` and `d446620` |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `ed664ad`, clean build |
 | tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `fc88085`, top bench `workload`, `check-throughput` |
 | cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `fc88085`, top bench, `check-throughput` |
 | coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `fc88085`, sign-off `coverage` |
@@ -50,7 +57,7 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
 | SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `b33f3f2`, run G, `check-slvt` |
 | no unknown control output after reset | none | none, RTL and synthesized top | `d446620`, `check-reset-x` |
 | scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `d446620`, `check-shift` |
-| Liberty models within 10 ps | SS, TT, FF | tile within 1.0 ps | `4b3ac75`, `check-models` |
+| Liberty models within 10 ps | SS, TT, FF | tile within 0.7 ps in the layout tool (`ed664ad`, clean build); in OpenSTA tile within 0.5 ps at SS, TT and FF, macro within 4.8 ps at SS and 3.5 ps at TT | `7f2aae9` check on run G's layout, macro at FF not yet run |
 
 ## Closed since the last whole sign-off
 
@@ -65,8 +72,9 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
 
 ## Open
 
-- The whole sign-off of the present layout, with its DRC, IR drop, power and the tile's sign-off
-  figures, waits for the clean run of commit `ed664ad`.
+- No single clean `make signoff` has given SIGNOFF PASS at both levels. The top's timing audit
+  timed out in the clean build, and the commit with the renewed record, the hand-off views and
+  their checks has had no clean run of its own.
 - The tile starts at 60.0% of its core instead of 58%. Its outline is held at 84.936 um because
   58% would need 86.2 um (7,436 um2), above the tile's outline limit of 7,300 um2.
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
@@ -90,7 +98,8 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
   leaves out.
 - The macro holds 1.38 times the requirements' estimate of 433,000 cells, which the design
   specification accounts for unit by unit (Size).
-- The hand-off views and the model check of the macro's own views are being finished.
+- The hand-off views (`make handoff`), the pin check and the macro's model check were run on run
+  G's layout in the working build, not in a clean run, and release 1.0 has not been made.
 
 ## Using the repository
 
