@@ -57,7 +57,7 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
 | SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `b33f3f2`, run G, `check-slvt` |
 | no unknown control output after reset | none | none, RTL and synthesized top | `d446620`, `check-reset-x` |
 | scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `d446620`, `check-shift` |
-| Liberty models within 10 ps | SS, TT, FF | tile within 0.7 ps in the layout tool (`ed664ad`, clean build); in OpenSTA tile within 0.5 ps at SS, TT and FF, macro within 4.8 ps at SS and 3.5 ps at TT | `7f2aae9` check on run G's layout, macro at FF not yet run |
+| Liberty models within 10 ps | SS, TT, FF | tile within 0.7 ps in the layout tool (`ed664ad`, clean build); in OpenSTA tile within 0.5 ps at SS, TT and FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `7f2aae9` check on run G's layout |
 
 ## Closed since the last whole sign-off
 
