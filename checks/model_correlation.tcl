@@ -424,9 +424,9 @@ proc property_of {object name} {
   return $value
 }
 
-# clock-to-output by the clock that launches it, from the earliest and latest path. an output whose
-# setup is a false path has no latest path, and takes its latest arrival where one clock alone
-# launches it.
+# clock-to-output by the clock that launches it, from the earliest and latest path against an
+# output delay on the same clock. an output whose setup is a false path has no latest path, and
+# takes its latest arrival where one clock alone launches it.
 proc measure_outputs {} {
   global clocks outputs
   set measured [dict create]
@@ -434,6 +434,9 @@ proc measure_outputs {} {
   dict for {clock_port clock} $clocks {
     foreach edge {rise fall} {
       foreach path_end [find_timing_paths -from $clock -${edge}_to $outputs -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1] {
+        if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne [get_name $clock]} {
+          continue
+        }
         set name [get_full_name [$path_end pin]]
         set kind [expr {[$path_end min_max] eq "max" ? "output_max" : "output_min"}]
         dict set measured [list $name $kind $edge $clock_port] [expr {[$path_end data_arrival_time] * 1e12}]

@@ -257,9 +257,10 @@ No set of these views has been built yet from a layout that passed the whole sig
 
 Each Liberty model must give every port's setup and hold and the clock latency within 10 ps of
 the routed macro's own timing at its corner. ``make check-models`` compares a level's models with
-the routed level in the timer at SS, TT and FF. The tile's views of commit ``4b3ac75`` lie within
-1.0 ps of the routed tile at all three corners, and the check is being extended to the macro's
-models.
+the routed level in OpenSTA at SS, TT and FF, the macro flat with the tiles' netlists and
+parasitics. On the layouts of run G the tile's views lie within 0.5 ps at all three corners and the
+macro's within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF, over 7,832 figures a corner (run record
+*Hand-off views of the macro and their checks*).
 
 The views leave out what the kit does not provide. The SRAMs and record files have a typical
 timing view only, which serves SS and FF with a 10% derate on its delays, so every timing figure
