@@ -163,12 +163,14 @@ include flow/handoff.mk
 # another, so that no two large sessions share the memory. every part runs whatever an earlier one gave.
 # the top's sign-off run took up to 30 GB at five jobs
 SIGNOFF_JOBS ?= 5
+# a release passes --release, which applies the release bars: nothing may then stand open
+SIGNOFF_FLAGS ?=
 
 signoff-mti_tile: final-mti_tile final-abstract
-	signoff run signoff/mti_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_tile
+	signoff run signoff/mti_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_tile
 
 signoff-mti_top: final-mti_tile final-abstract final-mti_top
-	signoff run signoff/mti_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_top
+	signoff run signoff/mti_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mti_top
 
 signoff:
 	@$(MAKE) -k -j 2 signoff-mti_tile final-mti_top; tile=$$?; \

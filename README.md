@@ -118,7 +118,8 @@ flops by unit, for counting only), `make place` (both levels through placement),
 `make final-mti_tile` and `make final-abstract` (the tile to GDS and its views),
 `make final-mti_top` (the top through its clock tree, routing, the ECO stage and GDS),
 `make pictures`, and `make signoff`, which takes every level from a clean checkout to GDS and runs
-the sign-off command, the hand-off views and the own checks. Outputs go to `build/`, which may be
+the sign-off command, the hand-off views and the own checks; `make signoff SIGNOFF_FLAGS=--release`
+makes a release, whose sign-off runs apply the release bars. Outputs go to `build/`, which may be
 a link to a cache folder. Stages are redone when the content of their inputs changes.
 
 The machine's `signoff` command is the project's sign-off and is needed for CI. Synthesis,
