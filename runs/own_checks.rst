@@ -1,6 +1,13 @@
 Project checks outside sign-off
 ===============================
 
+This record describes the six checks as they stood at commit ``b550cb0`` and their run on the
+layouts of commit ``d446620``. Three changes came later and are recorded elsewhere: the model check
+now times each level in OpenSTA and covers the macro as well as the tile (run record *Hand-off views
+of the macro and their checks*), ``check-throughput`` counts the tiles' tests (run record *Top bench
+throughput and leaf latency figures*), and ``check-pins`` reads the hand-off abstract. The section
+on model correlation below is kept as it was run.
+
 Six checks of the project's own cover what the sign-off command does not measure. Each is a make
 target of ``checks/checks.mk``, prints one ``PASS`` or ``FAIL`` line with its figures, keeps its logs
 in ``build/checks/`` and exits nonzero when it fails or cannot run. ``make -k checks`` runs all six.
