@@ -68,3 +68,6 @@ port_hold_G,mti_top,sign-off slack,+22.3,0.0,+10.7,,,13589.4,,top_closure.rst
 clean_ed664ad,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,clean_signoff.rst
 clean_ed664ad,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,clean_signoff.rst
 clean_ed664ad,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,clean_signoff.rst
+release_35c1263,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,release_run.rst
+release_35c1263,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,release_run.rst
+release_35c1263,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,release_run.rst

@@ -19,9 +19,13 @@ mti_top,bench_window_start_ns,193
 mti_top,cell_area_um2,13589.4
 mti_top,core_area_um2,193757
 mti_top,die_area_um2,203080
+mti_top,excepted_endpoints,493
+mti_top,exceptions,13
 mti_top,hold_slack_ns,0.010677
+mti_top,max_delays_ns,26.5
 mti_top,period_ns,1
 mti_top,power_mw,340.941
 mti_top,setup_slack_ns,0.022303
 mti_top,synth_cells,50841
+mti_top,timed_endpoints,73511
 mti_top,wire_length_um,2.15168e+06
