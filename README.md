@@ -12,18 +12,17 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The routed top of run G (commit `b33f3f2`), drawn by `make pictures`.
+The routed top of run G (commit `b33f3f2`), drawn by `make pictures`; the clean builds of commits
+`ed664ad` and `35c1263` gave the same layout.
 
-The design is **not signed off**. `make signoff` of commit `ed664ad`, started from a clean checkout
-on an empty build folder, rebuilt both levels exactly as run G of the run record *Top closure
-without tied-input gates*. Its sign-off runs failed on the `record` check, whose figures were
-those of the previous layouts. Run again on the same build with `--record`, the tile gives SIGNOFF
-PASS, and the top passes 24 checks and fails five: the timing audit behind `clocks`, `sdc`,
-`constrained` and `exceptions` ran past its 60-minute limit, and `levels` read the tile's first
-report (run record *Sign-off from a clean checkout*). All seven own checks of `ed664ad` passed on
-that build. The configuration now gives the top's tools twice the time, and a new clean run of the
-present commit is the next step. The last whole SIGNOFF PASS of the top belongs to the older layout
-of commit `d446620`.
+The design is **not signed off**, and release 1.0 has not been made. `make signoff
+SIGNOFF_FLAGS=--release` of commit `35c1263`, started from a clean checkout on an empty build
+folder, rebuilt both levels exactly as run G. The tile gave SIGNOFF PASS with the release bars. The
+top passed 29 checks, the timing audit among them, and failed one, `record`, because four figures
+of the timing audit were missing from `runs/signoff.csv`: the run that wrote the file had timed out
+in that audit. The hand-off views were built, and all eight own checks passed, the macro's models
+within 4.8 ps of the routed macro (run record *Release run of commit 35c1263*). The four figures
+have since been recorded, and a clean run of the commit that holds them is the next step.
 
 The RTL was frozen at commit `5946a37`. One change followed, commit `69e1a03`, which opens the
 decoder's clock gates while it is idle, because the `fetch_ret_valid` port reached a gate enable
@@ -33,31 +32,32 @@ review or a failing test.
 ## Targets and results
 
 Slack is at SS with 5% OCV and uncertainty, hold at FF. Run G stands for the layouts of both
-levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`.
+levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`; the
+clean build of `35c1263` is the same layout, rebuilt from a clean checkout.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS, both levels | tile PASS: setup +34.8 ps, hold +7.5 ps. Top FAIL: 24 checks pass (setup +22.3 ps, hold +10.7 ps, DRC 0 on 411 of 2,052 windows, 0 router violations), the timing audit timed out, `levels` read a stale tile report | `ed664ad`, clean build, runs with `--record` |
-| top slack and electrical, sign-off | pass | pass, setup +22.3 ps and hold +10.7 ps (TT +128.4 ps and +16.0 ps) | `b33f3f2`, run G, `signoff run --only slack,electrical` |
+| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS: setup +34.8 ps, hold +7.5 ps. Top FAIL on `record` alone (four audit figures missing from the record file); 29 checks pass: setup +22.3 ps, hold +10.7 ps (TT +128.4 ps and +16.0 ps), DRC 0 on 411 of 2,052 windows, 0 router violations, timing audit | `35c1263`, clean `make signoff SIGNOFF_FLAGS=--release` |
 | top timing in the flow, extracted | met, no router violation | setup +20.5 ps, hold +10.6 ps, 0 violations, 79 tracks over the routing reserve (at most 200) | `b33f3f2`, run G |
 | tile timing in the flow, extracted | met, no router violation | setup +30.2 ps, hold +8.1 ps, 0 overflow, 0 violations | `c80f30a`, tile of run G |
-| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `b33f3f2`, run G, `check-flat-timing` |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `b33f3f2`, run G, `check-latency` |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `ed664ad`, clean build |
-| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `fc88085`, top bench `workload`, `check-throughput` |
-| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `fc88085`, top bench, `check-throughput` |
-| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `fc88085`, sign-off `coverage` |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `fc88085` (top), CI (tile) |
+| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `35c1263`, clean build, `check-flat-timing` |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `35c1263`, clean build, `check-latency` |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `35c1263`, clean build |
+| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `35c1263`, clean build, top bench `workload`, `check-throughput` |
+| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `35c1263`, clean build, top bench, `check-throughput` |
+| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `35c1263`, clean build, sign-off `coverage` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `35c1263`, clean build, sign-off `mutants` |
 | cells per tile | about 26,000, planned 28,600 | 28,580 synthesized, 31,426 routed | `c80f30a`, run G |
 | cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,870 synthesized, 50,841 in the sign-off's size check, 94,870 routed | `c80f30a`, run G |
 | cells of the macro, taps and fill aside | about 433,000 | 16 x 31,426 + 94,870 = 597,686 routed (1.38 times) | run G |
 | tile outline | square, 58% at the start | 84.936 um held by the outline limit, 60.0% at the start | `c80f30a` |
 | top outline | 1.6:1, channels at most 10 um | 569.808 x 356.400 um, 9.96 um | floorplan check, run G |
 | west and east pin offsets | matched | matched bit for bit | floorplan check (CI) |
-| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `b33f3f2`, run G, `check-slvt` |
-| no unknown control output after reset | none | none, RTL and synthesized top | `d446620`, `check-reset-x` |
-| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `d446620`, `check-shift` |
-| Liberty models within 10 ps | SS, TT, FF | tile within 0.7 ps in the layout tool (`ed664ad`, clean build); in OpenSTA tile within 0.5 ps at SS, TT and FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `7f2aae9` check on run G's layout |
+| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `35c1263`, clean build, `check-slvt` |
+| no unknown control output after reset | none | none, RTL and synthesized top | `35c1263`, clean build, `check-reset-x` |
+| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `35c1263`, clean build, `check-shift` |
+| Liberty models within 10 ps | SS, TT, FF | in OpenSTA, tile within 0.5 ps at SS and TT and 0.3 ps at FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `35c1263`, clean build, `check-models` |
+| hand-off pin offsets and keep-out | matched within one track, keep-out clear | 131 west and east pairs within 0 nm, keep-out clear, `core_clk` 0.992 um west of it | `35c1263`, clean build, `check-pins` |
 
 ## Closed since the last whole sign-off
 
@@ -69,12 +69,15 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
   exceed 16, and a probe bench confirms it at the tiles (DR-41).
 - Hold on the core-clocked data inputs of the top is repaired on extracted wires in the ECO stage,
   which lifted the flat timing from -13.3 ps to +3.6 ps (DR-43).
+- The top's timing audit, which had timed out at 60 minutes, passed in 84 minutes within the
+  doubled time-out, and `levels` read the tile's PASS, in the clean run of `35c1263`.
 
 ## Open
 
-- No single clean `make signoff` has given SIGNOFF PASS at both levels. The top's timing audit
-  timed out in the clean build, and the commit with the renewed record, the hand-off views and
-  their checks has had no clean run of its own.
+- No single clean `make signoff` has given SIGNOFF PASS at both levels. In that of `35c1263` the
+  top failed `record` alone: the four figures of its timing audit were missing from
+  `runs/signoff.csv`. They have been recorded since, from that build, and the commit that holds
+  them has had no clean run. Release 1.0 and the tag v1.0 wait for that run.
 - The tile starts at 60.0% of its core instead of 58%. Its outline is held at 84.936 um because
   58% would need 86.2 um (7,436 um2), above the tile's outline limit of 7,300 um2.
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
@@ -98,8 +101,9 @@ levels under commit `b33f3f2`, whose tile was laid out from the synthesis of com
   leaves out.
 - The macro holds 1.38 times the requirements' estimate of 433,000 cells, which the design
   specification accounts for unit by unit (Size).
-- The hand-off views (`make handoff`), the pin check and the macro's model check were run on run
-  G's layout in the working build, not in a clean run, and release 1.0 has not been made.
+- The hand-off views, the pin check and the macro's model check ran in the clean build of
+  `35c1263`, whose top did not give SIGNOFF PASS, so no set of views has yet come from a signed-off
+  run.
 
 ## Using the repository
 
@@ -111,7 +115,8 @@ It checks the lock, the design description, both testbenches with coverage and t
 with the sign-off command, runs the probe bench (`make check-throughput`), runs the tile through
 global placement and proves that netlist equal to the RTL, and runs the early sign-off checks and
 the floorplan and scan check on both levels. `make -k checks` runs the project's own checks
-(reset X, throughput, scan shift, SLVT share, clock latency, flat timing, model correlation).
+(reset X, throughput, scan shift, SLVT share, clock latency, flat timing, model correlation, pin
+offsets on the hand-off abstract).
 
 Other targets: `make synth`, `make synth-units-mti_top` and `synth-units-mti_tile` (cells and
 flops by unit, for counting only), `make place` (both levels through placement),
