@@ -419,3 +419,14 @@ test named in the last column is a run of the top testbench unless the row says 
        for hold and a second setup pass after the hold buffers.
      - run G of the same record (commit ``b33f3f2``): flat timing +3.6 ps setup and +8.6 ps
        hold, sign-off slack check +22.3 ps setup and +10.7 ps hold
+   * - DR-44
+     - low
+     - The clean run of commit ``35c1263`` failed the top's ``record`` check: four figures that
+       only the timing audit measures (``timed_endpoints``, ``exceptions``,
+       ``excepted_endpoints``, ``max_delays_ns``) were not in ``runs/signoff.csv``, because the
+       ``--record`` run that wrote the file had timed out in that audit. The layout was not at
+       fault; every figure that the file held matched.
+     - The four figures were written by a ``--record`` run of the audit's checks on that clean
+       build, which ran to its end, and were committed before the next clean run.
+     - release 1.0, commit ``271d61d``: ``record`` of the top 20 of 20, SIGNOFF PASS at both
+       levels (run record *Release 1.0: clean run of commit 271d61d*)

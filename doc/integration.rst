@@ -11,12 +11,11 @@ grid and clock plan are derived in the design specification.
 
 The present layout of both levels is run G of the run record *Top closure without tied-input gates*
 (commit ``b33f3f2``), built from netlists that hold no gate with one net on two inputs (design
-review, DR-40). ``make signoff`` of commit ``35c1263``, from a clean checkout on an empty build
-folder, rebuilt the same layout, ran the sign-off command with the release bars, built the hand-off
-views and ran the own checks (run record *Release run of commit 35c1263*). The tile passed the whole
-sign-off there. The top passed every check but ``record``, which failed for four figures missing from
-the project's record file, not for the layout. The figures below come from that run where they name
-it. The last layout that passed the whole sign-off at the top is that of commit ``d446620``.
+review, DR-40). Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` of commit ``271d61d``
+(tag ``v1.0``), from a clean checkout on an empty build folder: it rebuilt the same layout, gave
+SIGNOFF PASS at both levels with the release bars, built the hand-off views and passed every own
+check (run record *Release 1.0: clean run of commit 271d61d*). The figures below come from that run
+where they name it.
 
 .. figure:: mti_top_final.png
 
@@ -96,9 +95,9 @@ file (four).
 =================================== ============= ===================================
 figure                              value         run
 =================================== ============= ===================================
-power at the typical corner         340.9 mW      sign-off of the top, ``35c1263``
-static drop in the top, VDD, VSS    1.85%, 1.97%  sign-off of the top, ``35c1263``
-static drop in a tile               0.10%         sign-off of the tile, ``35c1263``
+power at the typical corner         340.9 mW      sign-off of the top, ``271d61d``
+static drop in the top, VDD, VSS    1.85%, 1.97%  sign-off of the top, ``271d61d``
+static drop in a tile               0.10%         sign-off of the tile, ``271d61d``
 =================================== ============= ===================================
 
 The power counts each tile with the 13.84 mW of its own run. The tile's and the top's drops
@@ -117,8 +116,8 @@ macro is timed with a BUFx8 cell, a leaf buffer of the chip's tree, driving ``co
 =========== ================ ============== ================
 corner      insertion (ps)   skew (ps)      layout
 =========== ================ ============== ================
-SS          539.9            59.0           ``35c1263``
-FF          380.2            69.0           ``35c1263``
+SS          539.9            59.0           ``271d61d``
+FF          380.2            69.0           ``271d61d``
 =========== ================ ============== ================
 
 The figures are the project's clock check over the 56,539 flops of the routed macro, without the
@@ -256,16 +255,14 @@ file                                 contents
                                      budgets resolved on the routed top
 ==================================== ===================================================================
 
-The views of the present layout were built in the release run of commit ``35c1263``, whose top
-passed every sign-off check but ``record``. No set of them has yet come from a run that gave
-SIGNOFF PASS at both levels.
+The views handed over are those that release 1.0 (commit ``271d61d``, tag ``v1.0``) built, in the
+run that gave SIGNOFF PASS at both levels. ``make handoff`` on a checkout of that tag rebuilds them.
 
 Each Liberty model must give every port's setup and hold and the clock latency within 10 ps of
 the routed macro's own timing at its corner. ``make check-models`` compares a level's models with
 the routed level in OpenSTA at SS, TT and FF, the macro flat with the tiles' netlists and
-parasitics. In the release run of commit ``35c1263`` the tile's views lay within 0.5 ps at SS and TT
-and 0.3 ps at FF, and the macro's within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF, over 7,832
-figures a corner (run record *Release run of commit 35c1263*).
+parasitics. In release 1.0 the tile's views lay within 0.5 ps at SS and TT and 0.3 ps at FF, and the macro's within
+4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF, over 7,832 figures a corner (run record *Release 1.0: clean run of commit 271d61d*).
 
 The views leave out what the kit does not provide. The SRAMs and record files have a typical
 timing view only, which serves SS and FF with a 10% derate on its delays, so every timing figure
@@ -277,10 +274,6 @@ the drop figures are estimates as well.
 Open items
 ----------
 
-* The design is not signed off. In the release run of commit ``35c1263`` the tile gave SIGNOFF
-  PASS and the top failed the ``record`` check alone (setup +22.3 ps at SS, hold +10.7 ps at FF,
-  every other check passed). A clean run of the commit whose record holds the four missing
-  figures has not been made.
 * The sign-off's DRC checks a drawn sample of windows, 411 of the top's 2,052 windows of 10 um,
   judged on one draw (the same draw in every run so far).
 * The tile's parasitics of commit ``4b3ac75`` left 6,396 loads of 794 nets without a resistive

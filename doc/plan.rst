@@ -1296,8 +1296,10 @@ extracted parasitics, each corner in a session of its own.
 The present tile routes with no global-route overflow and no router violation. On its extracted
 wires the flow measures +30.2 ps of setup at SS and +8.1 ps of hold at FF, with 31,426 cells and
 4,455.6 um2 (run record *Gates with one net on two inputs*). Its whole sign-off is part of
-``make signoff``. The last whole sign-off of ``mti_tile`` passed on the routed tile of commit
-``4b3ac75`` (run record *Tile clock tree, routing and first sign-off*).
+``make signoff``; in release 1.0 (commit ``271d61d``) it gave SIGNOFF PASS with the release bars,
+at +34.8 ps of setup at SS and +7.5 ps of hold at FF (run record *Release 1.0: clean run of commit
+271d61d*). The first whole sign-off of ``mti_tile`` passed on the routed tile of commit ``4b3ac75``
+(run record *Tile clock tree, routing and first sign-off*), with these figures.
 
 ======================================== ==============
 figure                                   value
@@ -1381,12 +1383,27 @@ cell area after the ECO (um2)  13,202.3     12,874.2     12,806.1     13,589.4
 
 On the layout of run G the sign-off's slack and electrical checks pass (``signoff run --only
 slack,electrical``), with setup slack of +22.3 ps at SS and +128.4 ps at TT and hold slack of
-+10.7 ps at FF and +16.0 ps at TT. The whole sign-off of the present layouts is the run of
-``make signoff`` on commit ``ed664ad``. The last whole sign-off of ``mti_top`` gave SIGNOFF PASS on
-the layout of commit ``d446620``, with the tile's passing run beside it (run record *Top layout to
-GDS and sign-off*). The first whole run, on the layout of the frozen RTL, failed in ``slack``,
-``ir`` and ``crossings``, which the two later commits and a listed crossing fixed. The figures of
-that passing run are these.
++10.7 ps at FF and +16.0 ps at TT. The whole sign-off of the present layouts is release 1.0: one
+``make signoff SIGNOFF_FLAGS=--release`` of commit ``271d61d`` from a clean checkout on an empty
+build folder, which rebuilt this layout and gave SIGNOFF PASS at both levels with the release bars
+(run record *Release 1.0: clean run of commit 271d61d*).
+
+======================================== ============== ==============
+release 1.0, sign-off figures            mti_tile       mti_top
+======================================== ============== ==============
+setup slack at SS (ps)                   +34.8          +22.3
+hold slack at FF (ps)                    +7.5           +10.7
+power, typical corner (mW)               13.84          340.9
+static drop, VDD and VSS                 0.095%, 0.089% 1.85%, 1.97%
+cell area (um2)                          4,455.6        13,589.4
+DRC windows checked                      36 of 81       411 of 2,052
+======================================== ============== ==============
+
+Before it, the whole sign-off of ``mti_top`` gave SIGNOFF PASS on the layout of commit
+``d446620``, with the tile's passing run beside it (run record *Top layout to GDS and sign-off*).
+The first whole run, on the layout of the frozen RTL, failed in ``slack``, ``ir`` and
+``crossings``, which the two later commits and a listed crossing fixed. The figures of that
+passing run are these.
 
 ======================================== ==============
 figure                                   value

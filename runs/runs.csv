@@ -71,3 +71,7 @@ clean_ed664ad,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,clean_signoff.
 release_35c1263,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,release_run.rst
 release_35c1263,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,release_run.rst
 release_35c1263,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,release_run.rst
+release_271d61d,mti_tile,9_final,+30.2,0.0,+8.1,0,0,4455.6,31426,release_1_0.rst
+release_271d61d,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,release_1_0.rst
+release_271d61d,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,release_1_0.rst
+release_271d61d,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,release_1_0.rst

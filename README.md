@@ -12,17 +12,16 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The routed top of run G (commit `b33f3f2`), drawn by `make pictures`; the clean builds of commits
-`ed664ad` and `35c1263` gave the same layout.
+The routed top of release 1.0, drawn by `make pictures` from run G (commit `b33f3f2`); the clean
+builds of commits `ed664ad`, `35c1263` and `271d61d` gave the same layout, stage for stage.
 
-The design is **not signed off**, and release 1.0 has not been made. `make signoff
-SIGNOFF_FLAGS=--release` of commit `35c1263`, started from a clean checkout on an empty build
-folder, rebuilt both levels exactly as run G. The tile gave SIGNOFF PASS with the release bars. The
-top passed 29 checks, the timing audit among them, and failed one, `record`, because four figures
-of the timing audit were missing from `runs/signoff.csv`: the run that wrote the file had timed out
-in that audit. The hand-off views were built, and all eight own checks passed, the macro's models
-within 4.8 ps of the routed macro (run record *Release run of commit 35c1263*). The four figures
-have since been recorded, and a clean run of the commit that holds them is the next step.
+**Release 1.0 is commit `271d61d` (tag `v1.0`), and the design is signed off.** `make signoff
+SIGNOFF_FLAGS=--release` of that commit, started from a clean checkout on an empty build folder,
+rebuilt both levels to GDS, gave SIGNOFF PASS at both levels with the release bars (tile 28 checks,
+top 30), built the hand-off views and passed all eight own checks, the macro's models within
+4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF of the routed macro (run record *Release 1.0: clean
+run of commit 271d61d*). The figures below come from that run unless the row names another. What
+stays open is listed under Open.
 
 The RTL was frozen at commit `5946a37`. One change followed, commit `69e1a03`, which opens the
 decoder's clock gates while it is idle, because the `fetch_ret_valid` port reached a gate enable
@@ -32,32 +31,32 @@ review or a failing test.
 ## Targets and results
 
 Slack is at SS with 5% OCV and uncertainty, hold at FF. Run G stands for the layouts of both
-levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`; the
-clean build of `35c1263` is the same layout, rebuilt from a clean checkout.
+levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`;
+release 1.0 (commit `271d61d`) is the same layout, rebuilt from a clean checkout.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS: setup +34.8 ps, hold +7.5 ps. Top FAIL on `record` alone (four audit figures missing from the record file); 29 checks pass: setup +22.3 ps, hold +10.7 ps (TT +128.4 ps and +16.0 ps), DRC 0 on 411 of 2,052 windows, 0 router violations, timing audit | `35c1263`, clean `make signoff SIGNOFF_FLAGS=--release` |
+| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks: setup +34.8 ps, hold +7.5 ps. Top PASS, 30 checks: setup +22.3 ps, hold +10.7 ps (TT +128.4 ps and +16.0 ps), DRC 0 on 411 of 2,052 windows, 0 router violations, timing audit in 87 minutes, record 20 of 20 | `271d61d`, release 1.0, clean `make signoff SIGNOFF_FLAGS=--release` |
 | top timing in the flow, extracted | met, no router violation | setup +20.5 ps, hold +10.6 ps, 0 violations, 79 tracks over the routing reserve (at most 200) | `b33f3f2`, run G |
 | tile timing in the flow, extracted | met, no router violation | setup +30.2 ps, hold +8.1 ps, 0 overflow, 0 violations | `c80f30a`, tile of run G |
-| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `35c1263`, clean build, `check-flat-timing` |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `35c1263`, clean build, `check-latency` |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `35c1263`, clean build |
-| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `35c1263`, clean build, top bench `workload`, `check-throughput` |
-| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `35c1263`, clean build, top bench, `check-throughput` |
-| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `35c1263`, clean build, sign-off `coverage` |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `35c1263`, clean build, sign-off `mutants` |
+| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `271d61d`, release 1.0, `check-flat-timing` |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `271d61d`, release 1.0, `check-latency` |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `271d61d`, release 1.0 |
+| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `271d61d`, release 1.0, top bench `workload`, `check-throughput` |
+| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `271d61d`, release 1.0, top bench, `check-throughput` |
+| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `271d61d`, release 1.0, sign-off `coverage` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `271d61d`, release 1.0, sign-off `mutants` |
 | cells per tile | about 26,000, planned 28,600 | 28,580 synthesized, 31,426 routed | `c80f30a`, run G |
 | cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,870 synthesized, 50,841 in the sign-off's size check, 94,870 routed | `c80f30a`, run G |
 | cells of the macro, taps and fill aside | about 433,000 | 16 x 31,426 + 94,870 = 597,686 routed (1.38 times) | run G |
 | tile outline | square, 58% at the start | 84.936 um held by the outline limit, 60.0% at the start | `c80f30a` |
 | top outline | 1.6:1, channels at most 10 um | 569.808 x 356.400 um, 9.96 um | floorplan check, run G |
 | west and east pin offsets | matched | matched bit for bit | floorplan check (CI) |
-| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `35c1263`, clean build, `check-slvt` |
-| no unknown control output after reset | none | none, RTL and synthesized top | `35c1263`, clean build, `check-reset-x` |
-| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `35c1263`, clean build, `check-shift` |
-| Liberty models within 10 ps | SS, TT, FF | in OpenSTA, tile within 0.5 ps at SS and TT and 0.3 ps at FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `35c1263`, clean build, `check-models` |
-| hand-off pin offsets and keep-out | matched within one track, keep-out clear | 131 west and east pairs within 0 nm, keep-out clear, `core_clk` 0.992 um west of it | `35c1263`, clean build, `check-pins` |
+| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `271d61d`, release 1.0, `check-slvt` |
+| no unknown control output after reset | none | none, RTL and synthesized top | `271d61d`, release 1.0, `check-reset-x` |
+| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `271d61d`, release 1.0, `check-shift` |
+| Liberty models within 10 ps | SS, TT, FF | in OpenSTA, tile within 0.5 ps at SS and TT and 0.3 ps at FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `271d61d`, release 1.0, `check-models` |
+| hand-off pin offsets and keep-out | matched within one track, keep-out clear | 131 west and east pairs within 0 nm, keep-out clear, `core_clk` 0.992 um west of it | `271d61d`, release 1.0, `check-pins` |
 
 ## Closed since the last whole sign-off
 
@@ -69,15 +68,18 @@ clean build of `35c1263` is the same layout, rebuilt from a clean checkout.
   exceed 16, and a probe bench confirms it at the tiles (DR-41).
 - Hold on the core-clocked data inputs of the top is repaired on extracted wires in the ECO stage,
   which lifted the flat timing from -13.3 ps to +3.6 ps (DR-43).
-- The top's timing audit, which had timed out at 60 minutes, passed in 84 minutes within the
-  doubled time-out, and `levels` read the tile's PASS, in the clean run of `35c1263`.
+- The top's timing audit, which had timed out at 60 minutes, passes within the doubled time-out
+  (84 and 87 minutes in the clean runs of `35c1263` and `271d61d`), and `levels` reads the tile's
+  PASS.
+- One clean `make signoff SIGNOFF_FLAGS=--release`, of commit `271d61d`, gave SIGNOFF PASS at both
+  levels and passed every own check: release 1.0, tag `v1.0`. The run of `35c1263` before it had
+  failed `record` alone, for four audit figures missing from `runs/signoff.csv` (DR-44).
 
 ## Open
 
-- No single clean `make signoff` has given SIGNOFF PASS at both levels. In that of `35c1263` the
-  top failed `record` alone: the four figures of its timing audit were missing from
-  `runs/signoff.csv`. They have been recorded since, from that build, and the commit that holds
-  them has had no clean run. Release 1.0 and the tag v1.0 wait for that run.
+- The top's timing audit took 84 and 87 minutes in the two clean runs, against the sign-off
+  command's doubled time-out of 120 minutes. On a slower or busier machine it could time out,
+  which fails the run; `make signoff` should run with the machine otherwise quiet.
 - The tile starts at 60.0% of its core instead of 58%. Its outline is held at 84.936 um because
   58% would need 86.2 um (7,436 um2), above the tile's outline limit of 7,300 um2.
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
@@ -101,9 +103,10 @@ clean build of `35c1263` is the same layout, rebuilt from a clean checkout.
   leaves out.
 - The macro holds 1.38 times the requirements' estimate of 433,000 cells, which the design
   specification accounts for unit by unit (Size).
-- The hand-off views, the pin check and the macro's model check ran in the clean build of
-  `35c1263`, whose top did not give SIGNOFF PASS, so no set of views has yet come from a signed-off
-  run.
+- Sign-off rests on the checks as run: equivalence compares with `scan_en = 0` only (scan is
+  covered by the own scan-shift check, not by a proof), the layout-versus-schematic check traces
+  metal and vias to the cells' pins because the kit has no LVS deck, and the top's power counts
+  each tile at the power of the tile's own run.
 
 ## Using the repository
 
