@@ -10,14 +10,14 @@ top, built the hand-off views and ran the project's own checks. It ended with st
 
 Both levels gave SIGNOFF PASS with the release bars, and all eight own checks passed. The sign-off
 runs were the command's release runs (``signoff run --release`` on each level), so their verdict,
-PASS at both levels, is the release verdict. This run is
-release 1.0, and commit ``271d61d`` carries the tag ``v1.0``. The commit holds the record file that
+PASS at both levels, is the release verdict. This run is release 1.0, and commit ``271d61d``
+carries the tag ``v1.0``. The commit holds the record file that
 the run of ``35c1263`` lacked (run record *Release run of commit 35c1263*); it changed no design,
 constraint or flow file, and both layouts came out equal, stage for stage, to that run and to run G
-of ``top_closure.rst`` (same cell counts, areas and slacks at every stage).
+of the run record *Top closure without tied-input gates* (same cell counts, areas and slacks at every stage).
 
-Timings: synthesis and both layouts 22:40 to 22:53; the tile's sign-off run 22:53 to 23:04 (its
-longest check, the mutants, took 21 minutes from its start); the top's sign-off run 23:04 to 01:39
+Timings: synthesis and both layouts 22:40 to 22:53; the tile's sign-off run 22:43 to 23:04
+(21 minutes, while the top was laid out); the top's sign-off run 23:04 to 01:39
 (155 minutes, the DRC deck on 411 windows the long pole at 9,292 s); hand-off views 01:40 to 01:41;
 own checks 01:41 to 03:17, of which the model check took 90 minutes.
 
