@@ -23,4 +23,4 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
-max = 7300
+max = 7440

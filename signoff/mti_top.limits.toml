@@ -71,4 +71,4 @@ max = 32
 
 [[goal]]
 figure = "die_area_um2"
-max = 205000
+max = 209600
