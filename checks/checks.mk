@@ -181,6 +181,31 @@ check-pins:
 	  $(BLOCK_VIEW_DIR)/mti_tile.lef --keepout $(KEEPOUT_UM) --clock-offset $(CLOCK_OFFSET_UM) > $(PIN_CHECK_DIR)/pins.log 2>&1; \
 	  python3 checks/verdict.py pin_offsets =$(PIN_CHECK_DIR)/pins.log
 
-checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models check-pins
+# outline and pins of the hand-off abstract and of the routed tile's abstract against release 1.0
+RELEASE_PIN_DIR := $(CHECK_DIR)/release_pins
+RELEASE_TABLE_DIR := checks/release_1_0
+RELEASE_COMMIT := 271d61d
+RELEASE_NAME := release 1.0
+PIN_LEVELS := mti_top mti_tile
+PIN_LEF_mti_top = $(HANDOFF_DIR)/mti_top.lef
+PIN_LEF_mti_tile = $(BLOCK_VIEW_DIR)/mti_tile.lef
+PIN_VIEW_mti_top := hand-off abstract mti_top.lef
+PIN_VIEW_mti_tile := routed tile's abstract mti_tile.lef
 
-.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models check-pins checks
+check-release-pins:
+	@rm -rf $(RELEASE_PIN_DIR) && mkdir -p $(RELEASE_PIN_DIR)
+	@$(foreach level,$(PIN_LEVELS),python3 checks/release_pins.py $(PIN_LEF_$(level)) $(RELEASE_TABLE_DIR)/$(level)_pins.csv \
+	  > $(RELEASE_PIN_DIR)/$(level).log 2>&1;) \
+	  python3 checks/verdict.py release_pins $(foreach level,$(PIN_LEVELS),$(level)=$(RELEASE_PIN_DIR)/$(level).log)
+
+# the tables must come from the release's own views, not from whatever the build folder holds, so
+# both abstracts are given by path (RELEASE_LEF_mti_top=... RELEASE_LEF_mti_tile=...)
+release-pin-tables:
+	@$(foreach level,$(PIN_LEVELS),test -n "$(RELEASE_LEF_$(level))" || \
+	  { echo "release-pin-tables: give RELEASE_LEF_$(level), the $(PIN_VIEW_$(level)) of $(RELEASE_COMMIT)"; exit 1; };) true
+	@$(foreach level,$(PIN_LEVELS),python3 checks/pin_table.py $(RELEASE_LEF_$(level)) $(RELEASE_TABLE_DIR)/$(level)_pins.csv \
+	  --source "the $(PIN_VIEW_$(level)) of commit $(RELEASE_COMMIT) ($(RELEASE_NAME), clean release run)" &&) true
+
+checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins
+
+.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins release-pin-tables checks

@@ -119,7 +119,7 @@ with the sign-off command, runs the probe bench (`make check-throughput`), runs 
 global placement and proves that netlist equal to the RTL, and runs the early sign-off checks and
 the floorplan and scan check on both levels. `make -k checks` runs the project's own checks
 (reset X, throughput, scan shift, SLVT share, clock latency, flat timing, model correlation, pin
-offsets on the hand-off abstract).
+offsets on the hand-off abstract, both levels' pins against release 1.0).
 
 Other targets: `make synth`, `make synth-units-mti_top` and `synth-units-mti_tile` (cells and
 flops by unit, for counting only), `make place` (both levels through placement),
