@@ -1,7 +1,8 @@
 include = "signoff/mti_top.limits.toml"
 design = "design.json"
-# the timing audit of the routed top ran past its 60-minute limit at three (the default) on a loaded machine
-patience = 6
+# the timing audit of the routed top took 84 and 87 minutes in release 1.0's clean runs, against 120 at
+# six. seven gives it 140 minutes, more than one and a half times the longest run seen
+patience = 7
 
 [files]
 synth = "build/mti_top/synth.v"
