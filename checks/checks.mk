@@ -11,7 +11,8 @@ LATENCY_LIMIT_PS := 595
 SKEW_LIMIT_PS := 100
 TILE_CHAINS := 2
 TOP_CHAINS := 33
-SHIFT_STAGE ?= 5_place
+# the chains are stitched again behind the clock tree, so the final netlists are shifted
+SHIFT_STAGE ?= 9_final
 FUNC_SDC := constraints/mti_top_func.sdc constraints/mti_top.sdc
 SHIFT_SDC := constraints/mti_top_shift.sdc constraints/mti_top.sdc
 

@@ -6,7 +6,7 @@ KLAYOUT ?= klayout
 define backend_rules
 BACKEND_COMMON_$(1) := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/$(1).cfg.tcl $(FLOW_DIR)/$(1).backend.cfg.tcl $(SDC_$(1))
 
-$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb $(FLOW_DIR)/cts.tcl $$(BACKEND_COMMON_$(1)) FORCE
+$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_stitch.tcl $$(BACKEND_COMMON_$(1)) FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash

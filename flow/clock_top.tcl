@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/$level.backend.cfg.tcl
 read_db $build/5_place.odb
 read_corner_libraries $corners
@@ -533,6 +534,10 @@ foreach pin $sram_pins {
 
 # port budgets move to the registers' mean arrival
 read_tree_constraints
+estimate_parasitics -placement
+
+# chains shift from later clock leaves to earlier ones
+restitch_by_arrival $block
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

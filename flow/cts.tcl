@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/$level.backend.cfg.tcl
 read_db $build/5_place.odb
 read_corner_libraries $corners
@@ -27,6 +28,10 @@ puts [format "after the tree: setup %.1f, hold %.1f" [sta::worst_slack -max] [st
 
 # port budgets move to the registers' mean arrival
 read_tree_constraints
+estimate_parasitics -placement
+
+# chains shift from later clock leaves to earlier ones
+restitch_by_arrival [ord::get_db_block]
 estimate_parasitics -placement
 puts [format "budgets on the tree: setup %.1f, hold %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 

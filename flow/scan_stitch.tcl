@@ -206,3 +206,224 @@ proc stitch_top_chains {block flops chain_pins} {
   drive_port $block scan_out\[32\] $last
   puts "scan chain 32: [llength $fabric_flops] flops"
 }
+
+# the output that a scan flop shifts on
+proc scan_output {inst} {
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Q]
+  }
+  return $output
+}
+
+# buffers and the inverters of repair stand between flops of a chain
+proc is_buffer {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# what drives a net, through buffers and inverters: a port, a pin or none
+proc scan_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port $bterm]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {none NULL}
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# the pin that each scan_out port takes its chain from, the input of its port buffer or the port, by the
+# last flop of the chain
+proc scan_exits {block} {
+  set exits [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set exit [$inst findITerm A]
+      lassign [scan_source [$exit getNet]] kind source
+    } else {
+      set exit $bterm
+      set kind pin
+      set source $driver
+    }
+    if {$kind eq "pin" && [[$source getInst] findITerm SI] ne "NULL"} {
+      dict set exits [[$source getInst] getName] $exit
+    }
+  }
+  return $exits
+}
+
+# the chains as stitched: lists of flops from each chain head
+proc scan_chains_of {block} {
+  set next [dict create]
+  set heads {}
+  foreach inst [scan_flops $block] {
+    lassign [scan_source [[$inst findITerm SI] getNet]] kind source
+    if {$kind eq "pin" && [[$source getInst] findITerm SI] ne "NULL" && [[$source getMTerm] getName] in {Q QN}} {
+      dict set next [[$source getInst] getName] $inst
+    } else {
+      lappend heads $inst
+    }
+  }
+  set chains {}
+  foreach head $heads {
+    set chain [list $head]
+    set inst $head
+    while {[dict exists $next [$inst getName]]} {
+      set inst [dict get $next [$inst getName]]
+      lappend chain $inst
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# nearest neighbour walk through a group of flops, from a point
+proc walk_from {flops x y} {
+  set left $flops
+  set walk {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    lappend walk $inst
+    set left [lreplace $left $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $walk
+}
+
+# each chain keeps its flops, its head net and its exit, and shifts from later clock leaves to earlier
+# ones, since a hop into a later leaf needs hold delay. flops of one leaf are walked by distance.
+proc restitch_by_arrival {block} {
+  set exits [scan_exits $block]
+  set hops_before 0
+  set hops_after 0
+  set chain_index 0
+  foreach chain [scan_chains_of $block] {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set head_net [[$first findITerm SI] getNet]
+    if {![dict exists $exits [$last getName]]} {
+      error "scan_stitch: the chain from [$first getName] reaches no scan output"
+    }
+    set exit [dict get $exits [$last getName]]
+
+    set leaves [dict create]
+    set arrival [dict create]
+    foreach inst $chain {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set key [$clock_net getName]
+      dict lappend leaves $key $inst
+      dict set arrival [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+    }
+    set keyed {}
+    dict for {key members} $leaves {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [dict get $arrival [$inst getName]]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $members]}] $key]
+    }
+
+    set ordered {}
+    lassign [[lindex $chain 0] getLocation] x y
+    foreach item [lsort -real -decreasing -index 0 $keyed] {
+      set walk [walk_from [dict get $leaves [lindex $item 1]] $x $y]
+      lassign [[lindex $walk end] getLocation] x y
+      set ordered [concat $ordered $walk]
+    }
+
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      set from [dict get $arrival [[lindex $chain $index-1] getName]]
+      set to [dict get $arrival [[lindex $chain $index] getName]]
+      if {$to > $from + 2.0} {
+        incr hops_before
+      }
+      set from [dict get $arrival [[lindex $ordered $index-1] getName]]
+      set to [dict get $arrival [[lindex $ordered $index] getName]]
+      if {$to > $from + 2.0} {
+        incr hops_after
+      }
+    }
+
+    # relink; buffers left without loads go
+    set old_nets {}
+    foreach inst $ordered {
+      set iterm [$inst findITerm SI]
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+    }
+    set previous $head_net
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set previous [[scan_output $inst] getNet]
+    }
+    $exit disconnect
+    $exit connect $previous
+    foreach net $old_nets {
+      remove_unloaded $net
+    }
+    puts [format "scan chain %d: %d flops on %d clock leaves" $chain_index [llength $chain] [dict size $leaves]]
+    incr chain_index
+  }
+  puts "scan restitch: $hops_before hops into a later leaf before, $hops_after after"
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}

@@ -4,7 +4,7 @@ TOP_VIEW_FILES = $(TOP_TILE_VIEWS)/mti_tile.lef $(foreach corner,ss ff,$(TOP_TIL
 TOP_BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl $(FLOW_DIR)/mti_top.cfg.tcl $(FLOW_DIR)/mti_top.backend.cfg.tcl $(SDC_mti_top)
 TOP_LAYOUT_SETTINGS = BLOCK_VIEW_DIR=$(TOP_TILE_VIEWS)
 
-$(BUILD)/mti_top/6_cts.hash: $(BUILD)/mti_top/5_place.odb $(FLOW_DIR)/clock_top.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+$(BUILD)/mti_top/6_cts.hash: $(BUILD)/mti_top/5_place.odb $(FLOW_DIR)/clock_top.tcl $(FLOW_DIR)/scan_stitch.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
 	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
 
 $(BUILD)/mti_top/6_cts.odb: $(BUILD)/mti_top/6_cts.hash
