@@ -24,7 +24,10 @@ set core_edge [at_mean_arrival core_clk]
 # these inputs within the rest of the cycle.
 set leaf_inputs [get_ports {tile_index* leaf_* ray_*}]
 set_input_delay {*}$core_edge -max 650 $leaf_inputs
-set_input_delay {*}$core_edge -min 0 $leaf_inputs
+# the repeater registers launch at the tiles' register time, so these inputs change no earlier than
+# one clock-to-output and one stage after it: 40 ps at FF in every tile but the nearest, whose few
+# earlier branches the top pads
+set_input_delay {*}$core_edge -min 40 $leaf_inputs
 
 # quarter results to the hit tree registers
 set hit_outputs [get_ports {hit hit_*}]

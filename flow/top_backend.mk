@@ -55,3 +55,12 @@ global-route-mti_top: $(BUILD)/mti_top/7_global_route.odb $(BUILD)/mti_top/7_glo
 route-mti_top: $(BUILD)/mti_top/8_route.odb $(BUILD)/mti_top/8_route_insertion.rpt
 final-mti_top: $(BUILD)/mti_top/9_final.odb $(BUILD)/mti_top/9_final.gds $(BUILD)/mti_top/9_final_insertion.rpt
 .PHONY: cts-mti_top global-route-mti_top route-mti_top final-mti_top
+
+# earliest arrival at each tile's broadcast inputs after its clock pin, one corner a session, for the
+# tile's hold budget
+$(BUILD)/mti_top/9_final_tile_inputs_%.txt: $(BUILD)/mti_top/9_final.odb $(FLOW_DIR)/tile_input_arrivals.tcl
+	$(call layout,mti_top,$(FLOW_DIR)/tile_input_arrivals.tcl,9_final_tile_inputs_$*,$(TOP_LAYOUT_SETTINGS) CORNER=$* STAGE=9_final REPORT=$@)
+
+tile-input-arrivals: $(foreach corner,ss ff,$(BUILD)/mti_top/9_final_tile_inputs_$(corner).txt)
+	@grep -h '^# .* earliest' $^
+.PHONY: tile-input-arrivals
