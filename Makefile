@@ -37,7 +37,10 @@ CELL_MAPS := $(wildcard $(FLOW_DIR)/cells/*.v)
 SDC_mti_tile ?= constraints/mti_tile.sdc
 SDC_mti_top ?= constraints/mti_top.sdc
 
-export PLATFORM_DIR FLOW_DIR THREADS BLOCK_VIEW_DIR DONT_USE
+# the placer's seed. the release layouts take 1, a second layout of the same netlist another
+PLACE_SEED ?= 1
+
+export PLATFORM_DIR FLOW_DIR THREADS BLOCK_VIEW_DIR DONT_USE PLACE_SEED
 
 include tools/tools.mk
 include checks/checks.mk
@@ -92,7 +95,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.hash
 	$$(call layout,$(1),$(FLOW_DIR)/scan_insert.tcl,4_scan)
 
 $(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/broadcast.tcl $(FLOW_DIR)/checks.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl $(SDC_$(1)) FORCE
-	@$$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$$(filter-out FORCE,$$^))
+	@$$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE) seed $(PLACE_SEED),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 	$$(call layout,$(1),$(FLOW_DIR)/place.tcl,5_place)

@@ -13,7 +13,9 @@ if {$level eq "mti_top"} {
   source $::env(FLOW_DIR)/broadcast.tcl
 }
 
-global_placement -timing_driven -routability_driven -density $place_density
+# a second layout of the same netlist is placed from another seed
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 if {$level eq "mti_top"} {
   foreach name $repeater_flops {
     [$block findInst $name] setPlacementStatus PLACED
