@@ -64,3 +64,8 @@ $(BUILD)/mti_top/9_final_tile_inputs_%.txt: $(BUILD)/mti_top/9_final.odb $(FLOW_
 tile-input-arrivals: $(foreach corner,ss ff,$(BUILD)/mti_top/9_final_tile_inputs_$(corner).txt)
 	@grep -h '^# .* earliest' $^
 .PHONY: tile-input-arrivals
+
+# hold-fixing cells of both routed levels and of the macro, by the pins that their chains load
+hold-cells: $(BUILD)/mti_tile/9_final.def $(BUILD)/mti_top/9_final.def
+	@python3 $(FLOW_DIR)/hold_cells.py --tile $(BUILD)/mti_tile/9_final.def --top $(BUILD)/mti_top/9_final.def --lef $(CELL_LEFS)
+.PHONY: hold-cells
