@@ -7,6 +7,9 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE)
+if {$::env(SYNTH_ALLOW) ne ""} {
+  unset_dont_use $::env(SYNTH_ALLOW)
+}
 foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }

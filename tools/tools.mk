@@ -13,7 +13,7 @@ SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_REBUILD)
 synthesize = mkdir -p $(BUILD)/$(1)/logs && \
   SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
   SYNTH_LIBS="$(slow_libs) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
-  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_ALLOW="$(SYNTH_ALLOW_$(1))" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
   SYNTH_SOURCES="$(RTL_FILES)" \
   SYNTH_MAPPED="$(CELL_MAPS)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
   SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
@@ -70,7 +70,7 @@ $(addprefix synth-units-,$(LEVELS)): synth-units-%:
 	mkdir -p $(BUILD)/$*/units && \
 	  SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$*/units SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
 	  SYNTH_LIBS="$(slow_libs) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
-	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_ALLOW="$(SYNTH_ALLOW_$*)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_MAPPED="$(CELL_MAPS)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
 	  SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIR=/opt/signoff SYNTH_UNITS="$(UNITS_$*)" \
 	  $(GATESYN) tools/synth_units.tcl > $(BUILD)/$*/units/synth.log 2>&1 \
