@@ -3,9 +3,11 @@
 
 Synthesis maps a smaller function onto a larger AND-OR or OR-AND gate with two inputs tied together
 wherever that gate is smaller than the reduced one. Timers read each input arc with the other inputs
-held, so a tied gate's early arrival comes out too early for hold. Each such gate becomes the smallest
-gate of its threshold voltage that computes the reduced function. A function that no single gate
-computes is split on a net that two terms share, F = F0 + x F1, into two or three gates.
+held, so a tied gate's early arrival comes out too early for hold. Each such gate becomes the smallest,
+counting tie cells, of the gate of its threshold voltage that computes the reduced function, the same
+gate with each repeated input held by a tie cell, and two gates, one reading the other. A function
+that none of these computes is split on a net that two terms share, F = F0 + x F1, into two or three
+gates.
 """
 
 import argparse
@@ -20,7 +22,7 @@ def spaced(net):
     return net + " " if net.startswith("\\") else net
 
 
-def read_cells(paths, dont_use):
+def read_cells(paths, dont_use, allow):
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -28,7 +30,8 @@ def read_cells(paths, dont_use):
             text = handle.read()
         for match in re.finditer(r"\n\s*cell \((\w+)\) \{(.*?)\n  \}", text, re.S):
             name, body = match.groups()
-            if any(fnmatch.fnmatch(name, pattern) for pattern in dont_use):
+            barred = any(fnmatch.fnmatch(name, pattern) for pattern in dont_use)
+            if barred and not any(fnmatch.fnmatch(name, pattern) for pattern in allow):
                 continue
             area = float(re.search(r"area : ([\d.]+)", body).group(1))
             inputs = re.findall(r"pin \((\w+)\) \{[^{}]{0,200}?direction : input", body)
@@ -313,41 +316,58 @@ class Rewriter:
 
         support, reduced = self.support(nets, table)
         direct = self.single(voltage, reduced, support, drive) if support else None
+
+        # a repeated input of one term takes the term's neutral value instead
+        held = dict(pins)
+        for net in nets:
+            repeated = [pin for pin in inputs if held[pin] == net][1:]
+            for pin in repeated:
+                for value in ("0", "1"):
+                    trial = dict(held)
+                    trial[pin] = value
+                    if self.function_of(cell, trial) == (nets, table):
+                        held = trial
+                        break
+        constants = None
+        if all(list(held.values()).count(net) <= 1 for net in nets):
+            count = sum(1 for pin in inputs if held[pin] in ("0", "1"))
+            constants = self.library.cells[cell][0] + count * self.library.cells[f"TIEHIx1_ASAP7_75t_{voltage}"][0]
+
+        # two gates, one reading the other's output
+        pair = self.pair(voltage, reduced, support, drive) if support else None
+
+        # the smallest of the three. placement gives every tied pin a tie cell of its own, so each counts
+        options = []
         if direct is not None:
+            options.append((direct[0], 0, "direct"))
+        if constants is not None:
+            options.append((constants, 1, "constants"))
+        if pair is not None:
+            options.append((pair[0], 2, "pair"))
+        choice = min(options)[2] if options else None
+
+        if choice == "direct":
             area, name, mapping = direct
             text, _ = self.new_instance(name, [support[variable] for variable in mapping], output, built)
             return text, area, name.split("_")[0]
 
-        # a repeated input of one term takes the term's neutral value instead
-        pins = dict(pins)
-        for net in nets:
-            repeated = [pin for pin in inputs if pins[pin] == net][1:]
-            for pin in repeated:
-                for value in ("0", "1"):
-                    trial = dict(pins)
-                    trial[pin] = value
-                    if self.function_of(cell, trial) == (nets, table):
-                        pins = trial
-                        break
-        if all(list(pins.values()).count(net) <= 1 for net in nets):
+        if choice == "constants":
             lines = []
             area = self.library.cells[cell][0]
             connected = []
             for pin in inputs:
-                if pins[pin] in ("0", "1"):
-                    net, text, tie_area = self.tie(pins[pin], voltage, wires, built)
+                if held[pin] in ("0", "1"):
+                    net, text, tie_area = self.tie(held[pin], voltage, wires, built)
                     lines.append(text)
                     area += tie_area
                     connected.append(net)
                 else:
-                    connected.append(pins[pin])
+                    connected.append(held[pin])
             text, _ = self.new_instance(cell, connected, output, built)
             lines.append(text)
             return "".join(lines), area, cell.split("_")[0] + " with tied constants"
 
-        # else two gates, one reading the other's output
-        pair = self.pair(voltage, reduced, support, drive) if support else None
-        if pair is not None:
+        if choice == "pair":
             area, outer, outer_nets, slot, inner, inner_nets = pair
             inner_net = self.new_net(wires)
             inner_text, _ = self.new_instance(inner, inner_nets, inner_net, built)
@@ -355,6 +375,8 @@ class Rewriter:
             nets_of_outer.insert(slot, inner_net)
             text, _ = self.new_instance(outer, nets_of_outer, output, built)
             return inner_text + text, area, "two gates"
+
+        pins = held
 
         # a net that two terms share: F = (x + F0) F1, which holds where F0 <= F1
         shared = next(net for net in nets if list(pins.values()).count(net) > 1)
@@ -414,10 +436,11 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--dont-use", nargs="*", default=[])
+    parser.add_argument("--allow", nargs="*", default=[])
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    library = Library(read_cells(args.liberty, args.dont_use))
+    library = Library(read_cells(args.liberty, args.dont_use, args.allow))
     rewriter = Rewriter(library)
     with open(args.netlist) as handle:
         text = handle.read()
