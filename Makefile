@@ -36,6 +36,10 @@ DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFASRHQN*
 # them it builds these functions from larger gates with tied inputs and the tile outgrows its outline
 SYNTH_ALLOW_mti_tile := AOI*xp5_ASAP7* AOI*xp67_ASAP7* OAI*xp5_ASAP7* OAI*xp67_ASAP7* O2A1O1Ixp5_ASAP7*
 SYNTH_ALLOW_mti_top :=
+# the tile's netlist step takes the smallest replacement of a tied gate. the top keeps the first, since the
+# smallest adds 955 cells there and the top's synthesized count lies 159 under its sign-off bar
+REDUCE_FLAGS_mti_tile := --smallest
+REDUCE_FLAGS_mti_top :=
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv))
 CELL_MAPS := $(wildcard $(FLOW_DIR)/cells/*.v)
@@ -65,7 +69,7 @@ EXTRA_PINS_mti_top := $(FLOW_DIR)/pins_top.tcl
 
 define level_rules
 $(BUILD)/$(1)/synth.hash: $(RTL_FILES) $(CELL_MAPS) $(SDC_$(1)) $(SYNTH_SCRIPT) $(FLOW_DIR)/reduce_tied_gates.py FORCE
-	@$$(call update_hash,$(TOOL_VERSIONS) $(SYNTH_SETTINGS) $(strip $(DONT_USE) $(SYNTH_ALLOW_$(1))) $(notdir $(slow_libs)) $(MACROS_$(1)) $(BLACKBOXES_$(1)),$$(filter-out FORCE,$$^))
+	@$$(call update_hash,$(TOOL_VERSIONS) $(SYNTH_SETTINGS) $(strip $(DONT_USE) $(SYNTH_ALLOW_$(1)) $(REDUCE_FLAGS_$(1))) $(notdir $(slow_libs)) $(MACROS_$(1)) $(BLACKBOXES_$(1)),$$(filter-out FORCE,$$^))
 
 # synthesis maps smaller functions onto larger gates with two inputs on one net, which timers read
 # one input at a time. each such gate is replaced by gates that read every net once
@@ -73,7 +77,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call synthesize,$(1))
 	mv $$@ $(BUILD)/$(1)/synth_mapped.v
 	python3 $(FLOW_DIR)/reduce_tied_gates.py $(BUILD)/$(1)/synth_mapped.v $$@ --liberty $(gate_libs) \
-	  --dont-use $(DONT_USE) --allow $(SYNTH_ALLOW_$(1)) --report $(BUILD)/$(1)/synth_tied.txt
+	  --dont-use $(DONT_USE) --allow $(SYNTH_ALLOW_$(1)) $(REDUCE_FLAGS_$(1)) --report $(BUILD)/$(1)/synth_tied.txt
 
 $(BUILD)/$(1)/1_floorplan.hash: $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan.tcl $(EXTRA_FLOORPLAN_$(1)) $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl $(SDC_$(1)) $(BLOCK_VIEWS_$(1)) FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS),$$(filter-out FORCE,$$^))

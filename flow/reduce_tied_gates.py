@@ -3,11 +3,11 @@
 
 Synthesis maps a smaller function onto a larger AND-OR or OR-AND gate with two inputs tied together
 wherever that gate is smaller than the reduced one. Timers read each input arc with the other inputs
-held, so a tied gate's early arrival comes out too early for hold. Each such gate becomes the smallest,
-counting tie cells, of the gate of its threshold voltage that computes the reduced function, the same
-gate with each repeated input held by a tie cell, and two gates, one reading the other. A function
-that none of these computes is split on a net that two terms share, F = F0 + x F1, into two or three
-gates.
+held, so a tied gate's early arrival comes out too early for hold. Each such gate becomes the first
+that exists of the gate of its threshold voltage that computes the reduced function, the same gate
+with each repeated input held by a tie cell, and two gates, one reading the other; with --smallest it
+becomes the smallest of them, counting tie cells. A function that none of these computes is split on a
+net that two terms share, F = F0 + x F1, into two or three gates.
 """
 
 import argparse
@@ -105,8 +105,9 @@ def projection(count, variable):
 
 
 class Rewriter:
-    def __init__(self, library):
+    def __init__(self, library, smallest):
         self.library = library
+        self.smallest = smallest
         self.serial = 0
         self.area_change = 0.0
         self.kinds = Counter()
@@ -344,7 +345,12 @@ class Rewriter:
             options.append((constants, 1, "constants"))
         if pair is not None:
             options.append((pair[0], 2, "pair"))
-        choice = min(options)[2] if options else None
+        if not options:
+            choice = None
+        elif self.smallest:
+            choice = min(options)[2]
+        else:
+            choice = min(options, key=lambda option: option[1])[2]
 
         if choice == "direct":
             area, name, mapping = direct
@@ -437,11 +443,13 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--dont-use", nargs="*", default=[])
     parser.add_argument("--allow", nargs="*", default=[])
+    parser.add_argument("--smallest", action="store_true",
+                        help="take the smallest replacement, not the first of one gate, tied constants and two gates")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     library = Library(read_cells(args.liberty, args.dont_use, args.allow))
-    rewriter = Rewriter(library)
+    rewriter = Rewriter(library, args.smallest)
     with open(args.netlist) as handle:
         text = handle.read()
 
