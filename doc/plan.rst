@@ -733,8 +733,8 @@ Constraints
 The constraints are written by level and mode. The functional and shift mode files set case
 analysis and the shift periods, and then read the flow constraints of their level, which
 create the clocks and the budgets. The flow reads the flow constraints alone. Budgets count
-from the mean clock arrival at the macro's registers, and every port has a minimum delay of 0,
-so hold is checked against a zero external hold.
+from the mean clock arrival at the macro's registers. Every port but the tile's broadcast inputs
+has a minimum delay of 0, so hold is checked against a zero external hold.
 
 Timing takes 5% OCV (derates of 0.95 and 1.05 on every cell and net). The SRAMs and
 record files have a typical view only and take 10% on their cell delays. Every data input is
@@ -781,6 +781,28 @@ inputs through its 16-to-1 select alone (Tile pipeline, cycle 0), so the top tak
 the tile keeps 350 ps less uncertainty and setup. The history of this budget is DR-26 of the
 design review.
 
+The minimum delay of the broadcast inputs is 40 ps. The repeater registers are clocked with the
+tiles' registers, so a new value leaves them one clock-to-output after the tiles' register arrival
+and reaches a tile pin at least one buffer stage later. With a minimum delay of 0 each tile padded
+its 750 input registers with hold buffers (79.7 um2 of the tile's cells in release 1.0, DR-46). One
+tile netlist serves sixteen places, so the budget is taken from what most of the array sees, and
+the top pads the branches to any tile that sees less, because its hold repair reads the tile's
+views. The table gives, for each tile of release 1.0's routed top, the earliest arrival at its 730
+broadcast pins less the arrival at its own clock pin and less the tile's reference register
+arrival (72.5 ps at FF, 111.6 ps at SS), from ``make tile-input-arrivals``.
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+tile   0      1      2      3      4      5      6      7      8      9      10     11     12     13     14     15
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+FF     107    56     101    36     51     51     56     46     64     100    80     112    147    81     92     80
+SS     204    101    197    60     81     85     90     74     118    187    137    200    262    127    137    114
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Fifteen tiles see 46 ps or more at FF. Tile 3, in row 2 beside the repeater registers, sees 36 ps
+on one pin and 40 ps or more on the others. The budget of 40 ps leaves the tile's input registers
+about 20 ps of hold above the repair margin, and the top pads the one earlier branch. The flat
+timing check times every tile in its place with its own parasitics (Routing and sign-off).
+
 Tile results reach the hit tree's registers in the band one stage later. The farthest tiles,
 in row 3, are about 200 um of route away (about 100 ps buffered on M4 and M5 at SS, from
 2 kohm and 19 fF per 100 um), and with the tree register's setup, the uncertainty, derate and
@@ -790,7 +812,9 @@ the pin.
 ============================================ ========= =========
 tile ports                                   input     output
 ============================================ ========= =========
-``tile_index``, ``leaf_*``, ``ray_*``        650 ps
+``tile_index``, ``leaf_*``, ``ray_*``        650 ps,
+                                             at least
+                                             40 ps
 ``hit``, ``hit_t``, ``hit_b1``, ``hit_b2``             500 ps
 ``scan_in``, ``scan_en``, ``test_mode``      40%
 ``scan_out``                                           50%
@@ -838,9 +862,17 @@ chains on the database.
   tile chain inputs, nearest pairs first and then by swaps while the summed distance falls.
   Part k is ordered in columns 8 um wide towards its tile pin and enters tile k/2 at
   ``scan_in[k mod 2]``. Chain 32 holds the 209 fabric-domain flops.
+* Behind the clock tree, before any hold repair, each chain is stitched again. It keeps its
+  flops, its head and its scan output, and its flops are taken leaf by leaf in falling order
+  of their clock arrival, each leaf walked nearest first. A hop whose capture flop is clocked
+  later than its launch flop needs hold delay, and the placement order had left about one hop
+  in seven at the top going into a later leaf (DR-45).
 
-The ASAP7 scan flop has only a QN output, so every chain inverts, and the shift simulation
-allows for it. The top has 11,746 core-domain scan flops, so every core chain takes 367 or 368 of
+A hop into a later leaf remains only where a chain leaves the tile's chain or where two leaves
+arrive within a few picoseconds of each other. The hop from the tile into the top's first flop
+cannot take a lock-up latch, because its launching flop lies inside the tile, so the hold repair
+pads it. The ASAP7 scan flop has only a QN output, so every chain inverts, and the shift
+simulation allows for it. The top has 11,746 core-domain scan flops, so every core chain takes 367 or 368 of
 them, and the longest chain holds 368 + 1,400 = 1,768 flops, or 17.7 us of shift at 100 MHz.
 
 Size

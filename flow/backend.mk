@@ -58,3 +58,8 @@ $(FINAL_VIEW_DIR)/mti_tile.lef: $(FINAL_VIEW_DIR)/mti_tile_ss.lib
 
 final-abstract: $(FINAL_VIEW_DIR)/mti_tile.lef $(foreach corner,$(ABSTRACT_CORNERS),$(FINAL_VIEW_DIR)/mti_tile_$(corner).lib)
 .PHONY: final-abstract
+
+# loads that the routed tile's parasitics leave without a resistive path to their driver
+tile-spef-paths: $(BUILD)/mti_tile/9_final.spef
+	@python3 $(FLOW_DIR)/spef_paths.py $<
+.PHONY: tile-spef-paths
