@@ -8,9 +8,10 @@ set scan_state [expr {[info exists ::env(SCAN)] ? $::env(SCAN) : "stitched"}]
 # floorplan and scan targets of the requirements
 set tile_utilization 58.0
 set top_aspect 1.6
-# the outline snaps to the row and track grid, so the starting utilization may move by a point or two,
-# and the buffers of timing-driven global placement add about one more
-set utilization_tolerance 2.0
+# the tile's outline is held at release 1.0's for the chip's floorplan, so a smaller netlist starts
+# below 58% in it and only the ceiling binds. the buffers of timing-driven global placement add about
+# one point more
+set tile_side_held 84.936
 set placement_growth 2.0
 set aspect_tolerance 0.02
 # above about 65% of the free area, legalization at a top was seen to cost slack
@@ -23,7 +24,7 @@ set chain_count [dict create mti_tile 2 mti_top 33]
 # planned cells of each level from the synthesis of the present RTL, with 10% for synthesis settings:
 # the top's count moved by 4.9% between medium and high effort, and either level's by 3% to 6% with its
 # units kept as modules
-set planned_cells [dict create mti_tile 28600 mti_top 50900]
+set planned_cells [dict create mti_tile 30400 mti_top 50900]
 set size_ratio 1.1
 
 # a known miss stands in the pending list under LEVEL_floorplan_ITEM, and a row that covers no miss is stale
@@ -123,11 +124,11 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 
 # outline and utilization
 if {$level eq "mti_tile"} {
-  verdict outline [expr {[$die dx] == [$die dy]}] [format "%.2f x %.2f um, square" $die_width $die_height]
-  set low [expr {$tile_utilization - $utilization_tolerance}]
-  set high [expr {$tile_utilization + $utilization_tolerance + $placement_growth}]
-  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the core (%.0f%% starting, %.0f to %.0f allowed)" $utilization $tile_utilization $low $high]
+  verdict outline [expr {[$die dx] == [$die dy] && abs($die_width - $tile_side_held) < 0.0005}] \
+    [format "%.3f x %.3f um, square, %.3f um held" $die_width $die_height $tile_side_held]
+  set high [expr {$tile_utilization + $placement_growth}]
+  verdict utilization [expr {$utilization <= $high}] \
+    [format "%.1f%% of the core (%.0f%% starting at most, %.0f%% allowed)" $utilization $tile_utilization $high]
 } else {
   set aspect [expr {$die_width / $die_height}]
   verdict outline [expr {abs($aspect - $top_aspect) <= $aspect_tolerance}] \
