@@ -430,3 +430,102 @@ test named in the last column is a run of the top testbench unless the row says 
        build, which ran to its end, and were committed before the next clean run.
      - release 1.0, commit ``271d61d``: ``record`` of the top 20 of 20, SIGNOFF PASS at both
        levels (run record *Release 1.0: clean run of commit 271d61d*)
+   * - DR-45
+     - medium
+     - The chains were stitched by location after global placement, before the clock tree, so a
+       hop often went into a flop on a later clock leaf. Such a hop meets hold only with delay:
+       release 1.0's routed top held 12,035 hold cells (982.7 um2), of which 6,390 cells
+       (519.4 um2) led to scan inputs alone, and each tile 166 cells (12.2 um2).
+     - Behind the clock tree, before hold repair, each chain is stitched again with the same
+       flops, head and scan output, leaf by leaf in falling order of clock arrival (design
+       specification, Scan). The shift check runs on the final netlists.
+     - release 1.1: ``make hold-cells`` (scan inputs 677 cells and 53.8 um2 at the top, 9 cells
+       in the tile), ``check-shift`` on the final netlists (33 and 2 chains at traced length)
+   * - DR-46
+     - medium
+     - The tile's broadcast inputs had a minimum input delay of 0 at the tile's register
+       arrival, while on the routed top no tile saw a new value earlier than 36 ps after it at
+       FF. Each tile padded its 750 input registers with hold buffers (62.3 um2 a tile, 997 um2
+       in the macro).
+     - A minimum delay of 40 ps, taken from the earliest arrival at each tile, measured per
+       instance against that tile's own clock pin (design specification, Constraints). The top
+       pads the branches to any tile that sees less.
+     - release 1.1: ``make tile-input-arrivals`` (every tile at 45 ps or more at FF),
+       ``check-flat-timing`` (hold met at FF with every tile in its place), no hold cell on the
+       tile's input registers
+   * - DR-47
+     - medium
+     - Plan review: a tile budget taken against the spread of all tile clock pins leaves about
+       0 ps for the row 2 tiles under the repeater registers, so the 750 buffers per tile would
+       stay.
+     - The budget is measured per instance, each tile's earliest input arrival less its own
+       clock pin arrival, and the top pads the nearest tiles (DR-46).
+     - release 1.1: ``make tile-input-arrivals``, ``check-flat-timing``
+   * - DR-48
+     - medium
+     - Plan review: a lock-up latch on a hop from a late leaf to an early one does nothing, and
+       a restitched hop into a leaf 40 ps later at FF misses hold by about 30 ps.
+     - Chains are ordered by falling clock arrival, so a hop goes into an earlier or equal
+       leaf. No lock-up latch was added: the hops that still go into a later leaf (15 of the
+       top's 11,955 and none of the tile's at the stage's estimate, and the first hop out of
+       each tile chain, whose launching flop lies inside the tile) take hold buffers.
+     - release 1.1: the restitch counts of the clock stage's log, ``make hold-cells``
+   * - DR-49
+     - low
+     - Plan review: a count of cells named ``hold<N>`` falls when one delay cell replaces a
+       chain of buffers, with the delay and much of the area kept.
+     - The target is the area of all hold-fixing cells with their count beside it, counted on
+       release 1.0's cell set. The layout bars the kit's delay cells as before, so every
+       hold-fixing cell is a buffer that the repair names ``hold<N>``, and no clock cell was
+       added for hold.
+     - ``make hold-cells`` on release 1.0 (27,795 cells, 2,257.3 um2) and release 1.1
+   * - DR-50
+     - low
+     - Plan review: bars of release 1.0 less 2 ps would fail a recovered tile at +25 ps of setup
+       that still clears its 20 ps repair margin, and two layouts at one seed repeat exactly.
+     - The bars are the flows' margins: sign-off setup at least +20 ps and hold at least +7 ps
+       at each level, flat timing at or above 0, judged on the worse of two layouts placed from
+       seeds 1 and 2 (``PLACE_SEED``).
+     - release 1.1 and its seed 2 layouts (run record *Release 1.1*)
+   * - DR-51
+     - medium
+     - Plan review: a reworked product wrong only near -32,768 passes ``equiv`` and ``rtl``,
+       which compare with the new RTL.
+     - No RTL unit was reworked in release 1.1, so the RTL is release 1.0's and the tile's
+       netlist is proved against it. A reworked unit must first be proved equal to its released
+       RTL.
+     - ``ci-equivalence`` of the tile's netlist after global placement, ``equiv`` and ``rtl`` of
+       the sign-off
+   * - DR-52
+     - medium
+     - The tile started at 60.0% of its core, not 58%. The kit's small inverting and-or gates
+       (``*xp*``) were barred, so synthesis built and-or functions from larger gates with two
+       inputs on one net (4,341 such gates), and the netlist step that replaces them added
+       126.7 um2 (DR-40).
+     - The tile's synthesis may use the AOI and OAI gates at the xp5 and xp67 drives and
+       O2A1O1Ixp5, and the netlist step takes the smallest of its replacements in the tile. The
+       other small cells stay barred, and the layout's repair keeps the full bar. The tile starts
+       at 54.8% (3,846.2 um2 with scan) in the released outline.
+     - release 1.1: ``4_scan`` figures of the tile, floorplan check of the placed tile (56.3%,
+       56% to 62% allowed), ``ci-equivalence``, the tile's routed timing
+   * - DR-53
+     - low
+     - The SRAM and record file inputs held 759 hold cells in release 1.0, and their typical
+       views take a doubled derate. Removing the doubled derate on the routed top moved the
+       hold slack of none of their 832 timed input pins, because the derate applies to cell
+       delays and these paths launch from flops. Only the 13 clock pins, whose paths run
+       through the SRAMs' own delays, moved.
+     - None: the buffers come from the models' hold requirement of 50 ps on every input pin,
+       not from the derate, which stays.
+     - hold slack of the SRAM pins with and without the doubled derate, release 1.1 layout
+   * - DR-54
+     - low
+     - The ray port, hit tree, decoder and broadcast registers keep 3,520 hold cells
+       (290.7 um2) at the top in release 1.1. Their capture registers are clocked 33 to 72 ps
+       after the launching registers or the port's reference register at FF, and the repair
+       behind the tree and at global route padded them on estimates by up to 65 ps more than
+       the extracted layout needs.
+     - Not fixed in release 1.1, which meets its target without it. Scheduling those
+       registers' taps earlier, and removing excess hold buffers in the ECO stage, are left
+       open (README, Open).
+     - ``make hold-cells`` of release 1.1, hold paths at FF on the routed top

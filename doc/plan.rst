@@ -880,29 +880,32 @@ Size
 
 The requirements estimate about 26,000 cells per tile, about 17,000 of the top's own and about
 433,000 for the macro. The plan replaces these estimates with the counts of the present RTL
-(commit ``69e1a03``): 28,600 cells per tile and 50,900 of the top's own, the counts below rounded
-up to the next hundred.
+(commit ``69e1a03``): 30,400 cells per tile and 50,900 of the top's own, the counts below rounded
+up to the next hundred. The tile's count is that of release 1.1, whose synthesis uses the kit's
+small inverting and-or gates, which take more cells and less area (DR-52).
 
 Synthesis runs at the slow corner and is followed by a netlist step that replaces every gate with
 one net on two inputs (design review, DR-40). Such a gate becomes the smallest gate of the reduced
 function, the same gate with the repeated input of a term held at the term's neutral value by a tie
-cell, or a pair of gates where the net sits in two terms. The counts are those of commit
-``c80f30a``.
+cell, or a pair of gates where the net sits in two terms. The top takes the first of these that
+exists, and the tile the one of least area, ties counted. The top's counts are those of commit
+``c80f30a`` and the tile's those of release 1.1.
 
 ========== ========= ======== ========= ========= =========== ========= ==========================
 level      mapped    gates    cells     cells     area (um2)  flops     notes
            cells     reduced  added     after
 ========== ========= ======== ========= ========= =========== ========= ==========================
-mti_tile   27,746    4,341    834       28,580    4,001.4     2,799     323 of the added cells
+mti_tile   29,084    1,817    1,249     30,333    3,642.2     2,799     806 of the added cells
                                                                         are ties
 mti_top    48,882    10,686   1,988     50,870    14,288.5    11,974    221 ties, 13 macros
                                                                         (6,728.7 um2), no tile
 ========== ========= ======== ========= ========= =========== ========= ==========================
 
-With sixteen tiles the macro holds 16 x 28,580 + 50,870 = 508,150 synthesized cells, 17% over the
-requirements' 433,000. Routed, it holds 16 x 31,426 + 94,870 = 597,686 cells without taps and
-fill, 1.38 times the requirements' figure (run G of the run record *Top closure without tied-input
-gates*, commit ``b33f3f2``). The cells that the layout adds are counted by class at the end of this
+With sixteen tiles the macro holds 16 x 30,333 + 50,870 = 536,198 synthesized cells, 24% over the
+requirements' 433,000. Routed, it holds 16 x 32,611 + 87,706 = 609,482 cells without taps and
+fill, 1.41 times the requirements' figure (release 1.1). The tile's small gates add cells and save
+area: release 1.0 held 16 x 31,426 + 94,870 = 597,686 routed cells in 16 x 4,455.6 + 13,589.4 =
+84,879 um2, release 1.1 holds 609,482 in 16 x 4,062.4 + 13,289.3 = 78,288 um2. The cells that the layout adds are counted by class at the end of this
 section.
 
 Cells by unit
@@ -912,10 +915,10 @@ The counts by unit come from a second synthesis of each level that keeps every u
 its own, with the same libraries and settings (``make synth-units-mti_top`` and
 ``synth-units-mti_tile``, outputs in ``build/<level>/units/``). They are mapped counts, taken before
 the netlist step. Logic is not shared across the unit borders there, so the totals lie above the
-flat mapped counts, 51,748 against 48,882 at the top (5.9%) and 28,581 against 27,746 in the tile
-(3.0%). The flop counts are the same in both. The netlist step adds 834 cells to the tile and 1,988
-to the top, and these are not split by unit. The tile's unit total equals its reduced count to
-within one cell by chance.
+flat mapped counts, 51,748 against 48,882 at the top (5.9%) and 30,405 against 29,084 in the tile
+(4.5%). The flop counts are the same in both. The netlist step adds 1,249 cells to the tile and
+1,988 to the top, and these are not split by unit. The tile's counts are those of release 1.1,
+whose synthesis may use the kit's inverting and-or gates at the xp5 and xp67 drives (DR-52).
 
 =============== ======== ======== ==========================================================
 unit            cells    flops    what sets the size
@@ -962,33 +965,34 @@ unit synthesis the traversal takes 2,669 cells more than alone, which this split
 ================ ======== ======== =========================================================
 tile unit        cells    flops    what sets the size
 ================ ======== ======== =========================================================
-mti_tile_vertex  9,948    888      three vertex units, each with three shear products of 20
+mti_tile_vertex  10,128   888      three vertex units, each with three shear products of 20
                                    x 15 bits and two 48-bit sums and clamps per vertex
-mti_tile_edge    7,023    354      six 16 x 16 bit edge products as carry-save trees, U, V,
+mti_tile_edge    7,091    354      six 16 x 16 bit edge products as carry-save trees, U, V,
                                    W and det, the inside test
-mti_tile_interp  6,518    427      the T_n products (three 24 x 16 bit Booth products
+mti_tile_interp  7,678    427      the T_n products (three 24 x 16 bit Booth products
                                    summed), T_n times r1 (42 x 18 bits), b1 and b2 (16 x 18
                                    bits)
-mti_tile_norm    1,598    150      the leading one, four 35-bit aligners, Booth recoding
-mti_tile_recip   893      18       seed table and refinement
-mti_tile_lattice 493      0        six selections of lattice points and displacements by
+mti_tile_norm    1,844    150      the leading one, four 35-bit aligners, Booth recoding
+mti_tile_recip   905      18       seed table and refinement
+mti_tile_lattice 652      0        six selections of lattice points and displacements by
                                    ``tile_index``
-tile level       2,108    962      capture registers of the leaf and ray words, output
+tile level       2,107    962      capture registers of the leaf and ray words, output
                                    registers
-total            28,581   2,799
+total            30,405   2,799
 ================ ======== ======== =========================================================
 
 Size bars
 ~~~~~~~~~
 
 Each level has two size bars. The project's floorplan check holds each level to 1.1 times its
-planned count, buffers and ties aside: 31,460 cells for the tile and 55,990 for the top. The margin
+planned count, buffers and ties aside: 33,440 cells for the tile and 55,990 for the top. The margin
 of 10% covers what synthesis settings alone were seen to move. With the tied-input gates barred,
 medium effort raised the top's count by 4.9% (54,471 cells against 51,944), and keeping the units
 as modules raises the mapped counts by 3.0% in the tile and 5.9% at the top. A change of the cell
 set larger than that calls for a new plan, as when barring the tied-input gates grew the tile by
-12.6%. The check counts the tile after global placement (28,784 cells) and the top after scan
-insertion (50,545 cells), on the present netlists.
+12.6%, and as when the tile's small and-or gates raised its count by 6.1% (release 1.1). The check
+counts the tile after global placement (30,146 cells) and the top after scan insertion (50,545
+cells), on the present netlists.
 
 The sign-off's size check allows 1.5 times the locked ``cells`` (52,000 for the tile and 34,000 for
 the top), or 78,000 and 51,000 synthesized cells, buffers and ties aside. The top passes it with
@@ -1009,22 +1013,25 @@ repair removes some of the synthesized buffers and replaces some gates.
 class                       mti_tile    mti_tile    mti_top     mti_top
                             placed      routed      placed      routed
 =========================== =========== =========== =========== ===========
-synthesis                   27,860      27,743      49,375      47,612
-timing repair               1,455       1,541       16,643      15,022
-broadcast repeaters         0           0           22,443      17,826
-hold buffers                220         985         126         12,035
-port buffers                0           574         0           334
-clock buffers and gates     0           188         0           1,468
-tie cells                   395         395         573         573
-total, taps and fill aside  29,930      31,426      89,160      94,870
+synthesis                   29,295      29,216      49,379      48,863
+timing repair               1,465       1,580       15,758      12,885
+broadcast repeaters         0           0           22,004      17,288
+hold buffers                1           10          93          6,313
+port buffers                0           792         0           355
+clock buffers and gates     0           135         0           1,429
+tie cells                   878         878         573         573
+total, taps and fill aside  31,639      32,611      87,807      87,706
 taps                        1,088       1,088       15,998      15,998
-fill and decap              0           30,706      0           220,072
+fill and decap              0           30,730      0           216,646
 =========================== =========== =========== =========== ===========
 
-The columns come from ``5_place`` and ``9_final`` of the tile and the top of run G. At placement the
-broadcast repeaters are a quarter of the top's cells, because each of the 730 broadcast nets
-reaches sixteen tiles across the die (Broadcast repeaters). Nearly all of the top's hold buffers
-are added after placement, 12,035 cells and 982.7 um2 in the routed top.
+The columns come from ``5_place`` and ``9_final`` of the tile and the top of release 1.1. At
+placement the broadcast repeaters are a quarter of the top's cells, because each of the 730
+broadcast nets reaches sixteen tiles across the die (Broadcast repeaters). Nearly all of the top's
+hold buffers are added after placement, 6,313 cells and 521.0 um2 in the routed top. Release 1.0
+held 985 hold buffers in each tile and 12,035 at the top (2,257.3 um2 in the macro). The chains
+stitched behind the clock tree (DR-45) and the tile's input budget (DR-46) leave 533.1 um2, and
+``make hold-cells`` counts them by the pins that their chains load.
 
 Floorplan
 ---------
@@ -1065,13 +1072,16 @@ The side is an odd number of half M4 pitches, so a copy mirrored about x keeps i
 on the top's M4 tracks (pitch 0.048 um, offset 0.012 um). The core is 83.808 x 83.700 um from
 (0.54, 0.54), whole sites of 0.054 um and whole rows of 0.27 um.
 
-The side is held at 84.936 um, because the outline limits of both levels rest on it. The present
-netlist takes 4,001.4 um2, or 4,205.5 um2 with scan, and starts at 60.0% of the core, inside the
-56% to 62% that the floorplan check accepts. At 58% the same rule gives an 86.232 um tile
-(7,436 um2), above the tile's limit of 7,300 um2, and a top of 577.584 x 362.880 um (209,594 um2),
-above its 205,000 um2. The tile reaches 61.5% after placement and 63.5% routed, with taps every
-25 um and a placement density of 0.70. Hold repair at placement adds 220 buffers, 0.4% of the
-cell area.
+The side is held at 84.936 um, because the chip's floorplan places the macro and the top's
+outline rests on it. Release 1.0's netlist took 4,205.5 um2 with scan and started at 60.0% of the
+core, because the netlist step for tied-input gates had grown it by 126.7 um2 after the outline was
+sized (DR-40, DR-52). Release 1.1's tile synthesis may use the kit's inverting and-or gates at the
+xp5 and xp67 drives, and its netlist takes 3,642.2 um2, or 3,846.2 um2 with scan, and starts at
+54.8%. The floorplan check holds the side at 84.936 um and bounds the utilization after global
+placement at 60%, and reads 55.8%. The tile reaches 56.4% after placement and 57.9% routed, with
+taps every 25 um and a placement density of 0.70. A tile sized by the rule for this netlist would
+have a core of sqrt(3,846.2 / 0.58) = 81.43 um, so the held outline leaves the tile 3.2 points
+under the rule.
 
 A tile has 794 pins: 730 broadcast inputs (``leaf_valid``, ``leaf_disp``, the corner and edge
 vectors and the ray transform), 53 result outputs, the clock, ``tile_index``, two scan inputs
