@@ -18,9 +18,11 @@ sdc = ["constraints/mti_tile_shift.sdc", "constraints/mti_tile.sdc"]
 name = ["core_clk"]
 driver = "BUFx8_ASAP7_75t_R"
 
+# the broadcast inputs change no earlier than 40 ps after the tile's register arrival, measured per
+# tile on the routed top (design specification, Constraints)
 [[timing.port]]
 name = ["tile_index*", "leaf_*", "ray_*"]
-input_ns = [0.0, 0.65]
+input_ns = [0.04, 0.65]
 
 [[timing.port]]
 name = ["hit", "hit_*"]
@@ -43,7 +45,7 @@ load_ff = 6.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+reason = "flops become scan flops after the floorplan, are stitched by location after global placement and again behind the clock tree"
 
 [power]
 workload = "test=stream"

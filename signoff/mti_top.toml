@@ -79,7 +79,7 @@ load_ff = 6.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched by location after global placement, each share of the top's flops behind a tile's chain"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement, each share of the top's flops behind a tile's chain, and again behind the clock tree"
 
 [power]
 workload = "test=workload"
