@@ -12,96 +12,113 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The routed top of release 1.0, drawn by `make pictures` from run G (commit `b33f3f2`); the clean
-builds of commits `ed664ad`, `35c1263` and `271d61d` gave the same layout, stage for stage.
+The routed top of release 1.1, drawn by `make pictures` from the staged build of its netlist (the
+layout that the release run rebuilds).
 
-**Release 1.0 is commit `271d61d` (tag `v1.0`), and the design is signed off.** `make signoff
-SIGNOFF_FLAGS=--release` of that commit, started from a clean checkout on an empty build folder,
-rebuilt both levels to GDS, gave SIGNOFF PASS at both levels with the release bars (tile 28 checks,
-top 30), built the hand-off views and passed all eight own checks, the macro's models within
-4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF of the routed macro (run record *Release 1.0: clean
-run of commit 271d61d*). The figures below come from that run unless the row names another. What
-stays open is listed under Open.
+## Releases
 
-The RTL was frozen at commit `5946a37`. One change followed, commit `69e1a03`, which opens the
-decoder's clock gates while it is idle, because the `fetch_ret_valid` port reached a gate enable
-that is clocked 117 ps early (review row DR-28). Later RTL changes need a reason from a report, a
-review or a failing test.
+Releases are named by commit. A release is one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout on an empty build folder, recorded in `runs/`.
+
+| release | commit | run record | verdict |
+|---|---|---|---|
+| 1.0 | `271d61d` | *Release 1.0: clean run of commit 271d61d* | SIGNOFF PASS at both levels with the release bars, all eight own checks passed |
+
+Release 1.1 is being made from this commit, whose clean release run had not ended when it was
+committed. It recovers the hold-fixing cells and the tile's area at their causes, with the function,
+the outline, the pins and the margins of release 1.0. The chains are stitched again behind the clock
+tree so that they shift from later clock leaves to earlier ones, the tile's broadcast inputs take a
+hold budget of 40 ps measured on the routed top, and the tile's synthesis may use the kit's small
+inverting and-or gates, so it no longer builds those functions from larger gates with tied inputs.
+The RTL is release 1.0's.
 
 ## Targets and results
 
-Slack is at SS with 5% OCV and uncertainty, hold at FF. Run G stands for the layouts of both
-levels under commit `b33f3f2`, whose tile was laid out from the synthesis of commit `c80f30a`;
-release 1.0 (commit `271d61d`) is the same layout, rebuilt from a clean checkout.
+Slack is at SS with 5% OCV and uncertainty, hold at FF. Release 1.0's figures come from its clean
+run. Release 1.1's come from staged sign-off runs on a build of this commit's design (sign-off slack
+and power of both levels, the tile's whole sign-off, flat timing); rows that only the release run
+gives say so. The second layout (seed 2) is the same netlist placed from another seed, and the bars
+are judged on the worse of the two.
 
-| target | specification | measured | commit and run |
+| target | specification | release 1.0 (`271d61d`) | release 1.1 |
 |---|---|---|---|
-| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks: setup +34.8 ps, hold +7.5 ps. Top PASS, 30 checks: setup +22.3 ps, hold +10.7 ps (TT +128.4 ps and +16.0 ps), DRC 0 on 411 of 2,052 windows, 0 router violations, timing audit in 87 minutes, record 20 of 20 | `271d61d`, release 1.0, clean `make signoff SIGNOFF_FLAGS=--release` |
-| top timing in the flow, extracted | met, no router violation | setup +20.5 ps, hold +10.6 ps, 0 violations, 79 tracks over the routing reserve (at most 200) | `b33f3f2`, run G |
-| tile timing in the flow, extracted | met, no router violation | setup +30.2 ps, hold +8.1 ps, 0 overflow, 0 violations | `c80f30a`, tile of run G |
-| flat timing, tiles' netlists and parasitics in the top | met at SS and FF | setup +3.6 ps (`fetch_ret_data` into the decoder), hold +8.6 ps at FF (inside the tiles), shift met | `271d61d`, release 1.0, `check-flat-timing` |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF, 56,539 flops | `271d61d`, release 1.0, `check-latency` |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095% at 13.84 mW, top 1.97% at 340.9 mW | `271d61d`, release 1.0 |
-| tests per cycle, sustained | 16 | 16.00 (210 leaves in 840 cycles), 13,440 tile tests in the same cycles | `271d61d`, release 1.0, top bench `workload`, `check-throughput` |
-| cached leaf pop to tmax write | at most 32 cycles | 25 in `workload`, at most 29 in any run, LEAF_LAT_MAX agreed at 13 of 13 checks | `271d61d`, release 1.0, top bench, `check-throughput` |
-| coverage over both benches | 90% of lines and branches | top 99.22% of lines and 98.61% of branches, tile 100% | `271d61d`, release 1.0, sign-off `coverage` |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | `271d61d`, release 1.0, sign-off `mutants` |
-| cells per tile | about 26,000, planned 28,600 | 28,580 synthesized, 31,426 routed | `c80f30a`, run G |
-| cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,870 synthesized, 50,841 in the sign-off's size check, 94,870 routed | `c80f30a`, run G |
-| cells of the macro, taps and fill aside | about 433,000 | 16 x 31,426 + 94,870 = 597,686 routed (1.38 times) | run G |
-| tile outline | square, 58% at the start | 84.936 um held by the outline limit, 60.0% at the start | `c80f30a` |
-| top outline | 1.6:1, channels at most 10 um | 569.808 x 356.400 um, 9.96 um | floorplan check, run G |
-| west and east pin offsets | matched | matched bit for bit | floorplan check (CI) |
-| SLVT share | at most 35% | 14.1% (tile 12.8%, top 20.7%) | `271d61d`, release 1.0, `check-slvt` |
-| no unknown control output after reset | none | none, RTL and synthesized top | `271d61d`, release 1.0, `check-reset-x` |
-| scan shift through every chain | 2 per tile, 33 at the top | all pass at traced length (209 to 1,768 flops), 100 MHz | `271d61d`, release 1.0, `check-shift` |
-| Liberty models within 10 ps | SS, TT, FF | in OpenSTA, tile within 0.5 ps at SS and TT and 0.3 ps at FF, macro within 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF | `271d61d`, release 1.0, `check-models` |
-| hand-off pin offsets and keep-out | matched within one track, keep-out clear | 131 west and east pairs within 0 nm, keep-out clear, `core_clk` 0.992 um west of it | `271d61d`, release 1.0, `check-pins` |
+| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 87 minutes, record 20 of 20 | tile SIGNOFF PASS, 28 checks, record 14 of 14 (staged, without the release bars); top: release run |
+| sign-off setup and hold, tile | at least +20 ps and +7 ps | +34.8 ps, +7.5 ps | +30.4 ps, +9.8 ps (seed 2: +33.1 ps, +8.5 ps) |
+| sign-off setup and hold, top | at least +20 ps and +7 ps | +22.3 ps, +10.7 ps | +21.4 ps, +8.6 ps (seed 2: +23.6 ps, +11.5 ps) |
+| flat timing, tiles' netlists and parasitics in the top | at or above 0 | setup +3.6 ps, hold +8.6 ps | setup +25.3 ps, hold +9.9 ps (seed 2: +20.0 ps, +8.7 ps) |
+| hold-fixing cells of the macro (top and 16 tiles) | at most half of release 1.0's area | 27,795 cells, 2,257.3 um2 | 6,473 cells, 533.1 um2 (23.6%) |
+| tile at the start, with scan | 58% of the held core (4,068 um2) | 60.0% (4,205.5 um2) | 54.8% (3,846.2 um2) |
+| power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | tile 13.16 mW, top: release run (119.9 mW of its own cells) |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | tile 0.103% (staged); top: release run |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | release run |
+| tests per cycle, sustained | 16 | 16.00 | release run (RTL of release 1.0) |
+| cached leaf pop to tmax write | at most 32 cycles | 25 | release run (RTL of release 1.0) |
+| coverage over both benches | 90% of lines and branches | top 99.22% and 98.61%, tile 100% | tile 100% (staged); top: release run (RTL of release 1.0) |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | tile 28 and 19 (staged); top: release run |
+| cells per tile | about 26,000, planned 30,400 | 28,580 synthesized, 31,426 routed | 30,333 synthesized, 32,611 routed |
+| cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,841 in the size check, 94,870 routed | 50,841 in the size check, 87,706 routed |
+| cells of the macro, taps and fill aside | about 433,000 | 597,686 routed (1.38 times) | 609,482 routed (1.41 times), 78,288 um2 against 84,879 |
+| outline and pins | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | unchanged by design; `check-release-pins` in the release run |
+| SLVT share | at most 35% | 14.1% | release run |
+| Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | release run |
+| scan shift and reset X | every chain, no unknown control output | pass | release run |
 
-## Closed since the last whole sign-off
+The tile's seed 2 layout and the top's seed 2 layout (on the seed 2 tile) were taken through the
+sign-off's slack check and the flat timing check only.
 
-- Gates with one net on two inputs, which the timers read too fast, are replaced by a netlist step
-  after synthesis, and the floorplan check fails on any that remain (DR-40).
-- The top passes the sign-off's size bar with 50,841 cells against 51,000, and the floorplan check
-  holds each level to 1.1 times the plan's counts (DR-42).
-- Tests per cycle are measured at the ports over whole broadcast windows, so the figure cannot
-  exceed 16, and a probe bench confirms it at the tiles (DR-41).
-- Hold on the core-clocked data inputs of the top is repaired on extracted wires in the ECO stage,
-  which lifted the flat timing from -13.3 ps to +3.6 ps (DR-43).
-- The top's timing audit, which had timed out at 60 minutes, passes within the doubled time-out
-  (84 and 87 minutes in the clean runs of `35c1263` and `271d61d`), and `levels` reads the tile's
-  PASS.
-- One clean `make signoff SIGNOFF_FLAGS=--release`, of commit `271d61d`, gave SIGNOFF PASS at both
-  levels and passed every own check: release 1.0, tag `v1.0`. The run of `35c1263` before it had
-  failed `record` alone, for four audit figures missing from `runs/signoff.csv` (DR-44).
+## Closed in release 1.1
+
+- The chains are stitched again behind the clock tree, leaf by leaf in falling order of clock
+  arrival, which removed 5,713 of the top's 6,390 hold cells on scan inputs and the tile's 166
+  (DR-45, DR-48).
+- The tile's broadcast inputs take a minimum delay of 40 ps, taken from each tile's earliest
+  input arrival after its own clock pin on the routed top, which removed the tile's 750 hold
+  cells on its input registers. The top pads any tile that sees less, and the flat timing check
+  times every tile in its place (DR-46, DR-47).
+- The hold-fixing cells of the macro fell from 2,257.3 um2 to 533.1 um2, counted by `make
+  hold-cells` on the final layouts of both levels (DR-49).
+- The tile's synthesis may use the kit's inverting and-or gates at the xp5 and xp67 drives, so it
+  no longer builds and-or functions from larger gates with tied inputs. The tile starts at 54.8%
+  of its held core (DR-52).
+- The top's timing audit has 140 minutes (`patience = 7`), more than one and a half times the
+  longest audit seen.
+- A check compares both levels' outlines and pins with release 1.0's abstracts
+  (`check-release-pins`).
+- The tile's parasitics leave no load without a resistive path (`make tile-spef-paths`, on the
+  tiles of release 1.0 and 1.1).
 
 ## Open
 
-- The top's timing audit took 84 and 87 minutes in the two clean runs, against the sign-off
-  command's doubled time-out of 120 minutes. On a slower or busier machine it could time out,
-  which fails the run; `make signoff` should run with the machine otherwise quiet.
-- The tile starts at 60.0% of its core instead of 58%. Its outline is held at 84.936 um because
-  58% would need 86.2 um (7,436 um2), above the tile's outline limit of 7,300 um2.
+- The ray port, hit tree, decoder and broadcast registers keep 3,520 hold cells (290.7 um2) at
+  the top. Their capture registers are clocked 33 to 72 ps after their launch at FF, and the
+  repair on estimates padded some of them by up to 65 ps more than the extracted layout needs.
+  Scheduling those taps and removing excess hold cells in the ECO stage are not done (DR-54).
+- The SRAM and record file pins keep 1,393 hold cells, from the models' hold requirement of 50 ps,
+  not from the doubled derate (DR-53).
+- No lock-up latch is used. The hops that still go into a later leaf, and the first hop out of
+  each tile's chain, take hold cells (DR-48).
+- The tile starts at 54.8%, below the 58% of the floorplan rule, because its outline is held at
+  release 1.0's for the chip's floorplan. A tile sized by the rule for this netlist would have a
+  core of 81.43 um.
+- The `rtl` checks of the sign-off rest some compare points on random cycles rather than a proof:
+  in release 1.0, the next states of 499 of the tile's 2,799 registers (345 in the vertex units, 137
+  in the edge unit, 17 in the reciprocal) and of 434 of the top's 11,974 (338 in the traversal, 52
+  in the decoder's `fill_const`, 44 in the leaf queue) were compared on 64 random runs of 20,000
+  cycles only. In the staged run of release 1.1 the tile rests 500 registers (345 in the vertex units, 138 in the edge unit, 17 in the reciprocal).
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
-  RTL is frozen, and the pipeline bounds the latency at 29 cycles, so the difference cannot be
-  reached.
+  pipeline bounds the latency at 29 cycles, so the difference cannot be reached.
 - The benches have known limits (run record *Top bench throughput and leaf latency figures*). A
   tile bubble within the first or last 16 leaves of the phase, or within the up to 60 cycles that
-  the sample spacing leaves out, is seen by neither figure. The probe bench reads the top bench's own variables, so a
-  rename there stops it from building, which the check reports as no result. It does not see the
-  handshake checker's assertion messages, and it runs in the simulator only.
-- Four top mutants and three tile mutants survive, and the run records give the reasons why none
-  changes an output. The stop at 254 unanswered fetch requests is never reached by the bench, and
-  STATUS has no bit for unanswered requests. A stage 4 bound of the traversal off by one least
-  significant bit passes all eleven top runs.
-- The sign-off's DRC checks a drawn sample of windows (36 of the tile's 81 and 411 of the top's
-  2,052 on the last whole runs) and leaves markers in rules that stock blocks break too unjudged.
+  the sample spacing leaves out, is seen by neither figure. The probe bench reads the top bench's
+  own variables, so a rename there stops it from building, which the check reports as no result.
+- Mutants that survive: top 1 of 30 in the all-mutant set and 3 of 20 control, tile 2 and 1. The
+  run records give the reasons why none changes an output. The stop at 254 unanswered fetch
+  requests is never reached by the bench, and STATUS has no bit for unanswered requests.
+- The sign-off's DRC checks a drawn sample of windows and leaves markers in rules that stock
+  blocks break too unjudged.
 - The SRAMs and record files have typical timing views only, and the top's drop analysis feeds
   each of them at one node of its pins.
-- The flat timing check reads the `fetch_ret_data` paths 17 to 19 ps worse than the sign-off,
-  because its mean clock arrival counts the 44,784 tile registers, which the sign-off's block view
-  leaves out.
-- The macro holds 1.38 times the requirements' estimate of 433,000 cells, which the design
+- The macro holds 1.41 times the requirements' estimate of 433,000 cells, which the design
   specification accounts for unit by unit (Size).
 - Sign-off rests on the checks as run: equivalence compares with `scan_en = 0` only (scan is
   covered by the own scan-shift check, not by a proof), the layout-versus-schematic check traces
