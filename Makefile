@@ -66,6 +66,8 @@ EXTRA_FLOORPLAN_mti_tile :=
 EXTRA_FLOORPLAN_mti_top := $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/macros.tcl
 EXTRA_PINS_mti_tile :=
 EXTRA_PINS_mti_top := $(FLOW_DIR)/pins_top.tcl
+HELD_PINS_mti_tile := checks/release_1_0/mti_tile_pins.csv
+HELD_PINS_mti_top := checks/release_1_0/mti_top_pins.csv
 
 define level_rules
 $(BUILD)/$(1)/synth.hash: $(RTL_FILES) $(CELL_MAPS) $(SDC_$(1)) $(SYNTH_SCRIPT) $(FLOW_DIR)/reduce_tied_gates.py FORCE
@@ -91,7 +93,7 @@ $(BUILD)/$(1)/2_pdn.hash: $(BUILD)/$(1)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FL
 $(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.hash
 	$$(call layout,$(1),$(FLOW_DIR)/pdn.tcl,2_pdn)
 
-$(BUILD)/$(1)/3_pins.hash: $(BUILD)/$(1)/2_pdn.odb $(FLOW_DIR)/pins.tcl $(EXTRA_PINS_$(1)) $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl FORCE
+$(BUILD)/$(1)/3_pins.hash: $(BUILD)/$(1)/2_pdn.odb $(FLOW_DIR)/pins.tcl $(EXTRA_PINS_$(1)) $(HELD_PINS_$(1)) $(FLOW_COMMON) $(FLOW_DIR)/$(1).cfg.tcl FORCE
 	@$$(call update_hash,$(TOOL_VERSIONS),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/3_pins.hash

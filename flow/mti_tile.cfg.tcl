@@ -39,3 +39,6 @@ set setup_margin 0
 set hold_margin 5
 set scan_column_width 4.0
 set macro_orientations {}
+
+# pins held at release 1.0's places, from the table of that release's abstract
+set held_pins checks/release_1_0/mti_tile_pins.csv

@@ -73,3 +73,6 @@ set setup_margin 0
 # hold is repaired with ideal clocks here and again behind the clock tree, so the margin stays small
 set hold_margin 5
 set macro_orientations {mti_tile {R0 MX} fakeram_256x64 {R0 MY} fakeregfile_32x46 {R0 MY}}
+
+# pins held at release 1.0's places, from the table of that release's abstract
+set held_pins checks/release_1_0/mti_top_pins.csv
