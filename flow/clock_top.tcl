@@ -475,7 +475,7 @@ balance_targets $arrivals $target
 set_dont_touch [get_cells [concat $balance_cells [lmap {group net} $taps {format clk_tap_%s $group}]]]
 set_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
 
-# srams hang on the register tree at the nearest free-running register, one pin to a leaf net. the four
+# srams hang on the register tree beside the nearest free-running register, one pin to a leaf. the four
 # record files on one leaf net came 160 ps after the registers.
 set free_nets {}
 set pending $tree_nets
@@ -527,9 +527,24 @@ foreach pin $sram_pins {
   if {$best eq ""} {
     error "clock: no register on the tree near [$inst getName]"
   }
-  $iterm connect $best
+
+  # the pin takes a buffer of its own beside it, in parallel with the register's leaf buffer. hung on
+  # the leaf net itself, a pin 36 um away raised the leaf's clock slew at TT to 74 ps against the
+  # sign-off's 60
+  set leaf_buffer "NULL"
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL"} {
+    error "clock: the leaf net [$best getName] has no driver"
+  }
+  set sram_net [clock_buffer clk_sram_[llength $used_nets] [[$leaf_buffer getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$leaf_buffer findITerm A] getNet]]
+  $iterm connect $sram_net
   lappend used_nets $best
-  puts [format "clock: %s/%s on %s, %.1f um from its register" [$inst getName] [$mterm getName] [$best getName] [expr {$best_distance / $dbu}]]
+  puts [format "clock: %s/%s beside %s, %.1f um from its register" [$inst getName] [$mterm getName] [$leaf_buffer getName] [expr {$best_distance / $dbu}]]
 }
 
 # port budgets move to the registers' mean arrival
