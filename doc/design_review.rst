@@ -450,7 +450,8 @@ test named in the last column is a run of the top testbench unless the row says 
      - A minimum delay of 40 ps, taken from the earliest arrival at each tile, measured per
        instance against that tile's own clock pin (design specification, Constraints). The top
        pads the branches to any tile that sees less.
-     - release 1.1: ``make tile-input-arrivals`` (every tile at 45 ps or more at FF),
+     - release 1.1: ``make tile-input-arrivals`` (one pin of tile 7 at 36 ps at FF, every
+       other pin at 41 ps or more),
        ``check-flat-timing`` (hold met at FF with every tile in its place), no hold cell on the
        tile's input registers
    * - DR-47
@@ -529,3 +530,28 @@ test named in the last column is a run of the top testbench unless the row says 
        registers' taps earlier, and removing excess hold buffers in the ECO stage, are left
        open (README, Open).
      - ``make hold-cells`` of release 1.1, hold paths at FF on the routed top
+   * - DR-55
+     - high
+     - The release run of commit ``1bd30d3`` failed the top's ``clocks`` check: 8 of 11,974
+       clock pins had up to 74.3 ps of slew at TT against 60 ps. All 8 lay on two leaf nets on
+       which the clock stage had hung a cache SRAM's and a record file's clock pin, 36 and 22 um
+       from the registers that the leaves were built for. The flow's own reports never judge clock
+       slew at TT.
+     - Each SRAM and record file clock pin takes a clock buffer of its own beside it, of the leaf
+       buffer's cell and driven from that buffer's input, so the leaves keep the loads that they
+       were built for.
+     - candidate ``94709c7``: no clock pin above 58 ps at TT in the project's own measure on the
+       routed top, sign-off ``clocks`` of the top on a staged build (run record *Release 1.1: the run
+       of commit 1bd30d3 and the candidate after it*)
+   * - DR-56
+     - high
+     - The own checks of ``1bd30d3``'s design failed ``release_pins``: 1,272 of the tile's pin shapes
+       and 571 of the top's differed from release 1.0's abstracts. The pin placer assigns pins by the
+       netlist and the placement, so the tile's new netlist moved the tile's pins, and the tile's new
+       abstract moved the top's fetch and AHB-Lite pins. A first fix by ``place_pin`` left 653 of the
+       top's M7 pins one nanometre taller, because their odd heights put the centre on half a
+       nanometre.
+     - Every pin of both levels takes the shape that release 1.0's abstract gives it, written into
+       the database from the committed pin tables.
+     - candidate ``94709c7``: ``check-release-pins`` passes on both levels (1,014 and 794 signal pins)
+

@@ -9,17 +9,31 @@ at the south-east corner holds the SM's thermal and process monitor. The ports, 
 behaviour at the ports are specified in the interface specification, and the floorplan, power
 grid and clock plan are derived in the design specification.
 
-The present layout of both levels is run G of the run record *Top closure without tied-input gates*
-(commit ``b33f3f2``), built from netlists that hold no gate with one net on two inputs (design
-review, DR-40). Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` of commit ``271d61d``
-(tag ``v1.0``), from a clean checkout on an empty build folder: it rebuilt the same layout, gave
-SIGNOFF PASS at both levels with the release bars, built the hand-off views and passed every own
-check (run record *Release 1.0: clean run of commit 271d61d*). The figures below come from that run
-where they name it.
+The macro handed over is release 1.0, commit ``271d61d``, built by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout on an empty build folder, which gave SIGNOFF PASS at
+both levels with the release bars (run record *Release 1.0: clean run of commit 271d61d*). The
+figures below come from that run where they name it. Release 1.1 is being made: its candidate is
+commit ``94709c7``, whose release run has not been made (run record *Release 1.1: the run of commit
+1bd30d3 and the candidate after it*).
+
+Changes in release 1.1
+----------------------
+
+The outline, the keep-out, every pin's shape, layer and offset, the supply pins and the
+obstructions stay those of release 1.0. The flow places every pin from release 1.0's abstract, and
+``make check-release-pins`` compares both levels' abstracts with release 1.0's, pin by pin. The
+floorplan therefore needs no change. What will change for the chip:
+
+* The timing models carry new figures, because the layout changed (hold-fixing cells at both
+  levels, a new tile netlist). The chip must read release 1.1's views.
+* The scan chains keep their ports, lengths and pairing, but the order of the flops within each
+  chain changed, because the chains are stitched again behind the clock tree. Test patterns must
+  be generated from release 1.1's netlist.
+* The macro's power at the typical corner fell from 340.9 mW to 330.5 mW in the first candidate.
 
 .. figure:: mti_top_final.png
 
-   The routed top: tiles in three rows, the hub band with the row of cache SRAMs, the south-east
+   The routed top of the release 1.1 candidate: tiles in three rows, the hub band with the row of cache SRAMs, the south-east
    annex and the keep-out.
 
 Outline and orientation
@@ -255,8 +269,9 @@ file                                 contents
                                      budgets resolved on the routed top
 ==================================== ===================================================================
 
-The views handed over are those that release 1.0 (commit ``271d61d``, tag ``v1.0``) built, in the
-run that gave SIGNOFF PASS at both levels. ``make handoff`` on a checkout of that tag rebuilds them.
+The views handed over are those that release 1.0 (commit ``271d61d``) built in its release run.
+``make handoff`` on a checkout of that commit rebuilds them. Release 1.1's views will replace them
+once its release run has passed.
 
 Each Liberty model must give every port's setup and hold and the clock latency within 10 ps of
 the routed macro's own timing at its corner. ``make check-models`` compares a level's models with
@@ -277,9 +292,8 @@ Open items
 * The sign-off's DRC checks a drawn sample of windows, 411 of the top's 2,052 windows of 10 um,
   judged on one draw (the same draw in every run so far).
 * The tile's parasitics of commit ``4b3ac75`` left 6,396 loads of 794 nets without a resistive
-  path to their drivers, so those nets were timed on their lumped capacitance. That count has not
-  been taken on the present layout; the sign-off's parasitics check finds no net there without
-  parasitics.
+  path to their drivers. Taken again with ``make tile-spef-paths``, which follows each net's
+  resistors from its driver, the routed tiles of release 1.0 and 1.1 leave none.
 * LEAF_LAT_MAX wraps at 64 where the interface specification asks it to saturate at 63. The
   pipeline bounds the latency at 29 cycles, so no reachable value differs.
 * The L1 latency rule of the interface specification is derived from the RTL and not covered

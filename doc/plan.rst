@@ -800,8 +800,11 @@ SS     204    101    197    60     81     85     90     74     118    187    137
 
 Fifteen tiles see 46 ps or more at FF. Tile 3, in row 2 beside the repeater registers, sees 36 ps
 on one pin and 40 ps or more on the others. The budget of 40 ps leaves the tile's input registers
-about 20 ps of hold above the repair margin, and the top pads the one earlier branch. The flat
-timing check times every tile in its place with its own parasitics (Routing and sign-off).
+about 20 ps of hold above the repair margin. The top's hold repair reads the pins' hold requirement
+from the tile's views and pads any branch that arrives too early. On release 1.1's routed top the
+same measure gives one pin of tile 7 at 36 ps at FF and every other pin at 41 ps or more (48 ps or
+more at SS), and the flat timing check, which times every tile in its place with its own
+parasitics, meets hold at FF with +9.9 ps (Routing and sign-off).
 
 Tile results reach the hit tree's registers in the band one stage later. The farthest tiles,
 in row 3, are about 200 um of route away (about 100 ps buffered on M4 and M5 at SS, from
@@ -1086,7 +1089,11 @@ under the rule.
 A tile has 794 pins: 730 broadcast inputs (``leaf_valid``, ``leaf_disp``, the corner and edge
 vectors and the ray transform), 53 result outputs, the clock, ``tile_index``, two scan inputs
 and outputs, ``scan_en`` and ``test_mode``. They lie on the north edge on M5 and on the north
-halves of the side edges on M4, with ``core_clk`` in the middle of the north edge. At one pin
+halves of the side edges on M4, with ``core_clk`` in the middle of the north edge. The pin placer
+chose the places of release 1.0. Since then the flow gives every pin of both levels the shape that
+release 1.0's abstract gives it, from the pin tables in ``checks/release_1_0/``, because the placer
+assigns pins by the netlist and moved 1,272 of the tile's pin shapes with the netlist of release 1.1
+(DR-56). At one pin
 per four tracks (0.192 um) the north edge holds 442 pins and each half side edge 221, 884 in
 all. Signals route on M2 to M5 and the clock on M4 and M5.
 
@@ -1297,8 +1304,11 @@ trees count the gates' insertion. A gate whose registers lie under more than one
 copied into each of those drops with the same enable (102 copies). Every tap that comes early
 is then padded with BUFx4 delay buffers, until its registers or its tiles' registers arrive
 with those of the latest tap (55 buffers). The SRAM and record file clock pins stay off the
-tree while it is built, and each is then hung on its own leaf net, that of the nearest
-free-running register.
+tree while it is built. Each then takes a clock buffer of its own beside the pin, of the leaf
+buffer's cell and driven from that buffer's input, where the leaf is that of the nearest
+free-running register, one pin to a leaf. Hung on the leaf nets themselves, as in release 1.0, two
+pins 22 and 36 um from their registers raised those leaves' clock slew at TT to 74.3 ps, above the
+sign-off's 60 ps (DR-55).
 
 The figures below are placement estimates with the clock wires priced on M5 and the 5%
 derates, the early arrival on the left of each range and the late on the right (run record
@@ -1335,12 +1345,13 @@ is merged by KLayout from the kit's cell GDS, without timestamps, so the same DE
 same file. The timing views at SS, TT and FF are written from the routed database with its
 extracted parasitics, each corner in a session of its own.
 
-The present tile routes with no global-route overflow and no router violation. On its extracted
-wires the flow measures +30.2 ps of setup at SS and +8.1 ps of hold at FF, with 31,426 cells and
-4,455.6 um2 (run record *Gates with one net on two inputs*). Its whole sign-off is part of
-``make signoff``; in release 1.0 (commit ``271d61d``) it gave SIGNOFF PASS with the release bars,
-at +34.8 ps of setup at SS and +7.5 ps of hold at FF (run record *Release 1.0: clean run of commit
-271d61d*). The first whole sign-off of ``mti_tile`` passed on the routed tile of commit ``4b3ac75``
+The tile of the release 1.1 candidate routes with 1 track over the reserve at global route and no
+router violation. On its extracted wires the flow measures +28.5 ps of setup at SS and +9.1 ps of
+hold at FF, with 32,530 cells and 4,083.8 um2. Release 1.0's tile measured +30.2 ps and +8.1 ps with
+31,426 cells and 4,455.6 um2. The whole sign-off is part of ``make signoff``. Release 1.0's release
+run and that of release 1.1's first candidate gave the tile SIGNOFF PASS with the release bars (run
+records *Release 1.0: clean run of commit 271d61d* and *Release 1.1: the run of commit 1bd30d3 and
+the candidate after it*). The first whole sign-off of ``mti_tile`` passed on the routed tile of commit ``4b3ac75``
 (run record *Tile clock tree, routing and first sign-off*), with these figures.
 
 ======================================== ==============
@@ -1358,7 +1369,9 @@ wire length (um)                         131,480
 
 On that tile the flow's own slacks on the extracted wires lay within 3 ps of the sign-off's, and
 the sign-off's DRC deck ran on 36 of the tile's 81 windows of 10 um, so the other 45 were not
-checked. No run was made with another placement seed.
+checked. Release 1.1's netlists were also placed from a second seed (``PLACE_SEED=2``) and taken
+through the sign-off's slack check and the flat timing check, and its bars are judged on the worse
+of the two layouts.
 
 The top is routed on M2 to M7 and its clock on M4 to M7, on the routed tile's views (run records
 *Top clock tree and global route*, *Top global route on the routed tile's views* and *Top layout
@@ -1440,6 +1453,26 @@ static drop, VDD and VSS                 0.095%, 0.089% 1.85%, 1.97%
 cell area (um2)                          4,455.6        13,589.4
 DRC windows checked                      36 of 81       411 of 2,052
 ======================================== ============== ==============
+
+Release 1.1 is not made yet. The release run of its first candidate, commit ``1bd30d3``, gave
+SIGNOFF PASS for the tile with the release bars and failed the top's ``clocks`` check on the clock
+slew of two leaves (DR-55), and its design failed the own ``release_pins`` check (DR-56). The
+candidate ``94709c7`` fixes both, and its figures come from staged runs of the checks that the
+fixes touch (run record *Release 1.1: the run of commit 1bd30d3 and the candidate after it*).
+
+======================================== ============== ============== ============== ==============
+release 1.1, sign-off figures            mti_tile,      mti_top,       mti_tile,      mti_top,
+                                         ``1bd30d3``    ``1bd30d3``    ``94709c7``    ``94709c7``
+======================================== ============== ============== ============== ==============
+setup slack at SS (ps)                   +30.4          +21.4          +32.5          +41.9
+hold slack at FF (ps)                    +9.8           +8.6           +8.9           +11.8
+setup and hold, seed 2 (ps)              +33.1, +8.5    +23.6, +11.5   +27.0, +8.8    +30.1, +11.3
+clock slew at TT (ps)                    pass           74.3, fail     pass           not finished
+power, typical corner (mW)               13.16          330.5          not measured   not measured
+static drop, VDD and VSS                 0.103%, 0.082% 1.85%, 1.97%   not measured   not measured
+cell area (um2)                          4,062.4        13,289.3       4,083.8        12,766.7
+DRC windows checked                      36 of 81       not reached    not run        not run
+======================================== ============== ============== ============== ==============
 
 Before it, the whole sign-off of ``mti_top`` gave SIGNOFF PASS on the layout of commit
 ``d446620``, with the tile's passing run beside it (run record *Top layout to GDS and sign-off*).

@@ -75,3 +75,16 @@ release_271d61d,mti_tile,9_final,+30.2,0.0,+8.1,0,0,4455.6,31426,release_1_0.rst
 release_271d61d,mti_tile,sign-off,+34.8,0.0,+7.5,0,0,4455.6,31426,release_1_0.rst
 release_271d61d,mti_top,eco,+20.5,0.0,+10.6,79,0,13589.4,94870,release_1_0.rst
 release_271d61d,mti_top,sign-off,+22.3,0.0,+10.7,79,0,13589.4,94870,release_1_0.rst
+seed2_9e4a572,mti_tile,9_final,+31.2,0.0,+8.7,0,0,4079.7,32617,release_1_1.rst
+seed2_9e4a572,mti_tile,sign-off slack,+33.1,,+8.5,,,4079.7,32617,release_1_1.rst
+seed2_9e4a572,mti_top,eco,+20.0,0.0,+11.9,91,0,12998.2,88193,release_1_1.rst
+seed2_9e4a572,mti_top,sign-off slack,+23.6,,+11.5,,,12998.2,88193,release_1_1.rst
+release_1bd30d3,mti_tile,9_final,+26.4,0.0,+9.9,7,0,4062.4,32611,release_1_1.rst
+release_1bd30d3,mti_tile,sign-off,+30.4,0.0,+9.8,7,0,4062.4,32611,release_1_1.rst
+release_1bd30d3,mti_top,eco,+25.3,0.0,+11.3,117,0,13289.3,87706,release_1_1.rst
+release_1bd30d3,mti_top,sign-off slack,+21.4,0.0,+8.6,117,0,13289.3,87706,release_1_1.rst
+staged_94709c7,mti_tile,9_final,+28.5,0.0,+9.1,1,0,4083.8,32530,release_1_1.rst
+staged_94709c7,mti_tile,sign-off slack,+32.5,,+8.9,1,0,4083.8,32530,release_1_1.rst
+staged_94709c7,mti_top,eco,+34.7,0.0,+12.1,44,0,12766.7,87464,release_1_1.rst
+seed2_94709c7,mti_tile,9_final,+22.8,0.0,+9.0,3,0,4057.2,32582,release_1_1.rst
+seed2_94709c7,mti_top,eco,+31.3,0.0,+12.1,63,0,12706.0,87142,release_1_1.rst

@@ -12,8 +12,8 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The routed top of release 1.1, drawn by `make pictures` from the staged build of its netlist (the
-layout that the release run rebuilds).
+The routed top of the release 1.1 candidate, drawn by `make pictures` from a staged build of commit
+`94709c7` (the layout that its release run rebuilds).
 
 ## Releases
 
@@ -23,78 +23,86 @@ checkout on an empty build folder, recorded in `runs/`.
 | release | commit | run record | verdict |
 |---|---|---|---|
 | 1.0 | `271d61d` | *Release 1.0: clean run of commit 271d61d* | SIGNOFF PASS at both levels with the release bars, all eight own checks passed |
+| 1.1, first candidate | `1bd30d3` | *Release 1.1* | not released: tile SIGNOFF PASS with the release bars; top FAIL in `clocks` (clock slew at TT 74.3 ps on 8 of 11,974 pins, limit 60 ps), run stopped after it; the staged own checks failed `release_pins` |
+| 1.1, candidate | `94709c7` | *Release 1.1* | release run not yet made |
 
-Release 1.1 is being made from this commit, whose clean release run had not ended when it was
-committed. It recovers the hold-fixing cells and the tile's area at their causes, with the function,
-the outline, the pins and the margins of release 1.0. The chains are stitched again behind the clock
-tree so that they shift from later clock leaves to earlier ones, the tile's broadcast inputs take a
-hold budget of 40 ps measured on the routed top, and the tile's synthesis may use the kit's small
-inverting and-or gates, so it no longer builds those functions from larger gates with tied inputs.
-The RTL is release 1.0's.
+**Release 1.1 is not made yet, and release 1.0 (commit `271d61d`) stays the signed-off macro.**
+Release 1.1 recovers the hold-fixing cells and the tile's area at their causes, with the function,
+the outline, the pins and the margins of release 1.0. The chains are stitched again behind the
+clock tree so that they shift from later clock leaves to earlier ones, the tile's broadcast inputs
+take a hold budget of 40 ps measured on the routed top, and the tile's synthesis may use the kit's
+small inverting and-or gates, so it no longer builds those functions from larger gates with tied
+inputs. The RTL is release 1.0's.
+
+The first candidate's release run failed the top's clock slew, because a cache SRAM's and a record
+file's clock pins hung on two leaf nets 22 and 36 um from the registers that those leaves were
+built for (DR-55). Its pins also moved: the pin placer assigns pins by the netlist and the
+placement, so the tile's new netlist moved 1,272 tile pin shapes and, through the tile's abstract,
+571 of the top's (DR-56). The candidate `94709c7` gives each SRAM clock pin a buffer of its own
+and places every pin from release 1.0's abstract. Its staged figures below meet every bar that was
+measured, and its release run is the next step.
 
 ## Targets and results
 
 Slack is at SS with 5% OCV and uncertainty, hold at FF. Release 1.0's figures come from its clean
-run. Release 1.1's come from staged sign-off runs on a build of this commit's design (sign-off slack
-and power of both levels, the tile's whole sign-off, flat timing); rows that only the release run
+run. The candidate's come from staged runs on builds of its design (the flow's stage figures, the
+sign-off's slack and clock checks, the flat timing and pin checks); rows that only a release run
 gives say so. The second layout (seed 2) is the same netlist placed from another seed, and the bars
 are judged on the worse of the two.
 
-| target | specification | release 1.0 (`271d61d`) | release 1.1 |
+| target | specification | release 1.0 (`271d61d`) | release 1.1 candidate (`94709c7`), staged |
 |---|---|---|---|
-| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 87 minutes, record 20 of 20 | tile SIGNOFF PASS, 28 checks, record 14 of 14 (staged, without the release bars); top: release run |
-| sign-off setup and hold, tile | at least +20 ps and +7 ps | +34.8 ps, +7.5 ps | +30.4 ps, +9.8 ps (seed 2: +33.1 ps, +8.5 ps) |
-| sign-off setup and hold, top | at least +20 ps and +7 ps | +22.3 ps, +10.7 ps | +21.4 ps, +8.6 ps (seed 2: +23.6 ps, +11.5 ps) |
-| flat timing, tiles' netlists and parasitics in the top | at or above 0 | setup +3.6 ps, hold +8.6 ps | setup +25.3 ps, hold +9.9 ps (seed 2: +20.0 ps, +8.7 ps) |
-| hold-fixing cells of the macro (top and 16 tiles) | at most half of release 1.0's area | 27,795 cells, 2,257.3 um2 | 6,473 cells, 533.1 um2 (23.6%) |
+| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 87 minutes, record 20 of 20 | not run. First candidate: tile PASS, 28 checks; top FAIL `clocks` |
+| sign-off setup and hold, tile | at least +20 ps and +7 ps | +34.8 ps, +7.5 ps | +32.5 ps, +8.9 ps (seed 2: +27.0 ps, +8.8 ps) |
+| sign-off setup and hold, top | at least +20 ps and +7 ps | +22.3 ps, +10.7 ps | +41.9 ps, +11.8 ps (seed 2: +30.1 ps, +11.3 ps) |
+| clock slew at TT, sign-off | at most 60 ps | 53.1 ps | tile 10 of 10 `clocks` items pass; top: no clock pin above 58 ps in the project's own measure, sign-off `clocks` not finished at this commit |
+| flat timing, tiles' netlists and parasitics in the top | at or above 0 | setup +3.6 ps, hold +8.6 ps | setup +20.4 ps, hold +9.1 ps (seed 2: +25.4 ps, +9.0 ps) |
+| hold-fixing cells of the macro (top and 16 tiles) | at most half of release 1.0's area | 27,795 cells, 2,257.3 um2 | 5,936 cells, 475.3 um2 (21.1%) (seed 2: 5,192 cells, 423.7 um2) |
 | tile at the start, with scan | 58% of the held core (4,068 um2) | 60.0% (4,205.5 um2) | 54.8% (3,846.2 um2) |
-| power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | tile 13.16 mW, top: release run (119.9 mW of its own cells) |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | tile 0.103% (staged); top: release run |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | release run |
-| tests per cycle, sustained | 16 | 16.00 | release run (RTL of release 1.0) |
-| cached leaf pop to tmax write | at most 32 cycles | 25 | release run (RTL of release 1.0) |
-| coverage over both benches | 90% of lines and branches | top 99.22% and 98.61%, tile 100% | tile 100% (staged); top: release run (RTL of release 1.0) |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 and 17, tile 28 and 19 | tile 28 and 19 (staged); top: release run |
-| cells per tile | about 26,000, planned 30,400 | 28,580 synthesized, 31,426 routed | 30,333 synthesized, 32,611 routed |
-| cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,841 in the size check, 94,870 routed | 50,841 in the size check, 87,706 routed |
-| cells of the macro, taps and fill aside | about 433,000 | 597,686 routed (1.38 times) | 609,482 routed (1.41 times), 78,288 um2 against 84,879 |
-| outline and pins | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | unchanged by design; `check-release-pins` in the release run |
-| SLVT share | at most 35% | 14.1% | release run |
-| Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | release run |
-| scan shift and reset X | every chain, no unknown control output | pass | release run |
+| outline and every pin | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | equal, `check-release-pins` passes on both levels |
+| power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | first candidate: tile 13.16 mW, top 330.5 mW |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | first candidate: tile 0.103%, top 1.85% VDD and 1.97% VSS |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | first candidate: 533.6 ps and 51.2 ps at SS, 384.8 ps and 65.1 ps at FF |
+| Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | first candidate: macro within 8.5, 6.1 and 6.6 ps, tile within 3.0 ps |
+| tests per cycle and leaf update | 16, at most 32 cycles | 16.00, 25 cycles | 16.00, 25 cycles (RTL of release 1.0) |
+| cells per tile | about 26,000, planned 30,400 | 28,580 synthesized, 31,426 routed | 30,333 synthesized, 32,530 routed |
+| cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,841 in the size check, 94,870 routed | 50,841 in the size check, 87,464 routed |
+| SLVT share, scan shift, reset X | at most 35%, every chain, none | 14.1%, pass, pass | first candidate: 15.4%, pass, pass |
 
-The tile's seed 2 layout and the top's seed 2 layout (on the seed 2 tile) were taken through the
-sign-off's slack check and the flat timing check only.
-
-## Closed in release 1.1
+## Closed since release 1.0
 
 - The chains are stitched again behind the clock tree, leaf by leaf in falling order of clock
-  arrival, which removed 5,713 of the top's 6,390 hold cells on scan inputs and the tile's 166
-  (DR-45, DR-48).
+  arrival, which cut the top's hold cells on scan inputs from 6,390 to 769 and the tile's from 166
+  to 48 (DR-45, DR-48).
 - The tile's broadcast inputs take a minimum delay of 40 ps, taken from each tile's earliest
   input arrival after its own clock pin on the routed top, which removed the tile's 750 hold
   cells on its input registers. The top pads any tile that sees less, and the flat timing check
   times every tile in its place (DR-46, DR-47).
-- The hold-fixing cells of the macro fell from 2,257.3 um2 to 533.1 um2, counted by `make
+- The hold-fixing cells of the macro fell from 2,257.3 um2 to 475.3 um2, counted by `make
   hold-cells` on the final layouts of both levels (DR-49).
+- Each SRAM and record file clock pin takes a buffer of its own, which keeps the clock slew of the
+  leaves that they are timed with under the sign-off's 60 ps at TT (DR-55).
+- Every pin of both levels is placed with the shape that release 1.0's abstract gives it, and
+  `check-release-pins` compares both levels' outlines and pins with release 1.0's (DR-56).
 - The tile's synthesis may use the kit's inverting and-or gates at the xp5 and xp67 drives, so it
   no longer builds and-or functions from larger gates with tied inputs. The tile starts at 54.8%
   of its held core (DR-52).
 - The top's timing audit has 140 minutes (`patience = 7`), more than one and a half times the
   longest audit seen.
-- A check compares both levels' outlines and pins with release 1.0's abstracts
-  (`check-release-pins`).
 - The tile's parasitics leave no load without a resistive path (`make tile-spef-paths`, on the
   tiles of release 1.0 and 1.1).
 
 ## Open
 
-- The ray port, hit tree, decoder and broadcast registers keep 3,520 hold cells (290.7 um2) at
-  the top. Their capture registers are clocked 33 to 72 ps after their launch at FF, and the
-  repair on estimates padded some of them by up to 65 ps more than the extracted layout needs.
-  Scheduling those taps and removing excess hold cells in the ECO stage are not done (DR-54).
-- The SRAM and record file pins keep 1,393 hold cells, from the models' hold requirement of 50 ps,
-  not from the doubled derate (DR-53).
+- Release 1.1 is not made. The candidate `94709c7` has not been through a release run: its whole
+  sign-off with the release bars, DRC, mutants, the timing audit, power and drop, and the own model,
+  latency and shift checks on its layout are still to run. `runs/signoff.csv` still holds the first candidate's figures, which the candidate's release run would not match.
+- The ray port, hit tree, decoder and broadcast registers keep 3,139 hold cells (256.3 um2) at
+  the candidate's top. Their capture registers are clocked 33 to 72 ps after their launch at FF,
+  and the repair on estimates padded some of them by up to 65 ps more than the extracted layout
+  needs. Scheduling those taps and removing excess hold cells in the ECO stage are not done (DR-54).
+- The SRAM and record file pins keep 653 hold cells at the candidate's top (1,393 in the first
+  candidate), from the models' hold requirement of 50 ps, not from the doubled derate (DR-53).
 - No lock-up latch is used. The hops that still go into a later leaf, and the first hop out of
   each tile's chain, take hold cells (DR-48).
 - The tile starts at 54.8%, below the 58% of the floorplan rule, because its outline is held at
@@ -104,7 +112,9 @@ sign-off's slack check and the flat timing check only.
   in release 1.0, the next states of 499 of the tile's 2,799 registers (345 in the vertex units, 137
   in the edge unit, 17 in the reciprocal) and of 434 of the top's 11,974 (338 in the traversal, 52
   in the decoder's `fill_const`, 44 in the leaf queue) were compared on 64 random runs of 20,000
-  cycles only. In the staged run of release 1.1 the tile rests 500 registers (345 in the vertex units, 138 in the edge unit, 17 in the reciprocal).
+  cycles only. In the first candidate's runs of release 1.1 the tile rests 500 registers (345 in
+  the vertex units, 138 in the edge unit, 17 in the reciprocal) and the top 436 (339 in the
+  traversal, 52 in the decoder, 45 in the leaf queue).
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
   pipeline bounds the latency at 29 cycles, so the difference cannot be reached.
 - The benches have known limits (run record *Top bench throughput and leaf latency figures*). A
@@ -142,9 +152,14 @@ Other targets: `make synth`, `make synth-units-mti_top` and `synth-units-mti_til
 flops by unit, for counting only), `make place` (both levels through placement),
 `make final-mti_tile` and `make final-abstract` (the tile to GDS and its views),
 `make final-mti_top` (the top through its clock tree, routing, the ECO stage and GDS),
-`make pictures`, and `make signoff`, which takes every level from a clean checkout to GDS and runs
+`make pictures`, `make hold-cells` (hold-fixing cells of both routed levels by the pins they
+load), `make tile-input-arrivals` (each tile's earliest broadcast input on the routed top, for the
+tile's hold budget), `make tile-spef-paths` (loads that the tile's parasitics leave without a
+resistive path), and `make signoff`, which takes every level from a clean checkout to GDS and runs
 the sign-off command, the hand-off views and the own checks; `make signoff SIGNOFF_FLAGS=--release`
-makes a release, whose sign-off runs apply the release bars. Outputs go to `build/`, which may be
+makes a release, whose sign-off runs apply the release bars. `PLACE_SEED=2` places both levels
+from another seed, for a second layout of the same netlist; every later make call in that build
+folder must pass the same seed, or the levels are placed again. Outputs go to `build/`, which may be
 a link to a cache folder. Stages are redone when the content of their inputs changes.
 
 The machine's `signoff` command is the project's sign-off and is needed for CI. Synthesis,
