@@ -487,7 +487,7 @@ test named in the last column is a run of the top testbench unless the row says 
      - The bars are the flows' margins: sign-off setup at least +20 ps and hold at least +7 ps
        at each level, flat timing at or above 0, judged on the worse of two layouts placed from
        seeds 1 and 2 (``PLACE_SEED``).
-     - release 1.1 and its seed 2 layouts (run record *Release 1.1*)
+     - release 1.1 and its seed 2 layouts (run record *Release 1.1: clean run of commit 47753af*)
    * - DR-51
      - medium
      - Plan review: a reworked product wrong only near -32,768 passes ``equiv`` and ``rtl``,
@@ -540,9 +540,8 @@ test named in the last column is a run of the top testbench unless the row says 
      - Each SRAM and record file clock pin takes a clock buffer of its own beside it, of the leaf
        buffer's cell and driven from that buffer's input, so the leaves keep the loads that they
        were built for.
-     - candidate ``94709c7``: no clock pin above 58 ps at TT in the project's own measure on the
-       routed top, sign-off ``clocks`` of the top on a staged build (run record *Release 1.1: the run
-       of commit 1bd30d3 and the candidate after it*)
+     - release run of ``47753af``: the top's ``clocks`` check passes 16 of 16 items, worst clock
+       slew at TT 26.8 ps (run record *Release 1.1: clean run of commit 47753af*)
    * - DR-56
      - high
      - The own checks of ``1bd30d3``'s design failed ``release_pins``: 1,272 of the tile's pin shapes
@@ -553,5 +552,6 @@ test named in the last column is a run of the top testbench unless the row says 
        nanometre.
      - Every pin of both levels takes the shape that release 1.0's abstract gives it, written into
        the database from the committed pin tables.
-     - candidate ``94709c7``: ``check-release-pins`` passes on both levels (1,014 and 794 signal pins)
+     - release run of ``47753af``: ``release_pins`` passes on both levels (1,014 and 794 signal
+       pins, run record *Release 1.1: clean run of commit 47753af*)
 

@@ -9,12 +9,11 @@ at the south-east corner holds the SM's thermal and process monitor. The ports, 
 behaviour at the ports are specified in the interface specification, and the floorplan, power
 grid and clock plan are derived in the design specification.
 
-The macro handed over is release 1.0, commit ``271d61d``, built by ``make signoff
+The macro handed over is release 1.1, commit ``47753af``, built by ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout on an empty build folder, which gave SIGNOFF PASS at
-both levels with the release bars (run record *Release 1.0: clean run of commit 271d61d*). The
-figures below come from that run where they name it. Release 1.1 is being made: its candidate is
-commit ``94709c7``, whose release run has not been made (run record *Release 1.1: the run of commit
-1bd30d3 and the candidate after it*).
+both levels with the release bars (run record *Release 1.1: clean run of commit 47753af*). It
+replaces release 1.0, commit ``271d61d`` (run record *Release 1.0: clean run of commit 271d61d*).
+The figures below come from those runs where they name them.
 
 Changes in release 1.1
 ----------------------
@@ -22,18 +21,19 @@ Changes in release 1.1
 The outline, the keep-out, every pin's shape, layer and offset, the supply pins and the
 obstructions stay those of release 1.0. The flow places every pin from release 1.0's abstract, and
 ``make check-release-pins`` compares both levels' abstracts with release 1.0's, pin by pin. The
-floorplan therefore needs no change. What will change for the chip:
+floorplan therefore needs no change. What changes for the chip:
 
 * The timing models carry new figures, because the layout changed (hold-fixing cells at both
   levels, a new tile netlist). The chip must read release 1.1's views.
 * The scan chains keep their ports, lengths and pairing, but the order of the flops within each
   chain changed, because the chains are stitched again behind the clock tree. Test patterns must
   be generated from release 1.1's netlist.
-* The macro's power at the typical corner fell from 340.9 mW to 330.5 mW in the first candidate.
+* The macro's power at the typical corner fell from 340.9 mW to 336.5 mW (the sign-off's figure,
+  each tile counted at its own run's 13.70 mW).
 
 .. figure:: mti_top_final.png
 
-   The routed top of the release 1.1 candidate: tiles in three rows, the hub band with the row of cache SRAMs, the south-east
+   The routed top of release 1.1: tiles in three rows, the hub band with the row of cache SRAMs, the south-east
    annex and the keep-out.
 
 Outline and orientation
@@ -269,15 +269,19 @@ file                                 contents
                                      budgets resolved on the routed top
 ==================================== ===================================================================
 
-The views handed over are those that release 1.0 (commit ``271d61d``) built in its release run.
-``make handoff`` on a checkout of that commit rebuilds them. Release 1.1's views will replace them
-once its release run has passed.
+The views handed over are those that release 1.1 (commit ``47753af``) built in its release run,
+in ``build/handoff`` and, for the tile, ``build/mti_tile/final_views``. ``make handoff`` on a
+checkout of that commit rebuilds them. Release 1.0's views (commit ``271d61d``) are withdrawn: the
+layouts changed inside the same outline and pins, so the chip must not mix the two.
 
 Each Liberty model must give every port's setup and hold and the clock latency within 10 ps of
 the routed macro's own timing at its corner. ``make check-models`` compares a level's models with
 the routed level in OpenSTA at SS, TT and FF, the macro flat with the tiles' netlists and
 parasitics. In release 1.0 the tile's views lay within 0.5 ps at SS and TT and 0.3 ps at FF, and the macro's within
 4.8 ps at SS, 3.5 ps at TT and 3.3 ps at FF, over 7,832 figures a corner (run record *Release 1.0: clean run of commit 271d61d*).
+In release 1.1 the tile's views lay within 2.6 ps at SS, 1.7 ps at TT and 1.4 ps at FF over 6,352
+figures a corner, and the macro's within 5.2 ps, 3.3 ps and 2.6 ps over 7,832 (run record
+*Release 1.1: clean run of commit 47753af*).
 
 The views leave out what the kit does not provide. The SRAMs and record files have a typical
 timing view only, which serves SS and FF with a 10% derate on its delays, so every timing figure

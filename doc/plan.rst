@@ -1345,13 +1345,12 @@ is merged by KLayout from the kit's cell GDS, without timestamps, so the same DE
 same file. The timing views at SS, TT and FF are written from the routed database with its
 extracted parasitics, each corner in a session of its own.
 
-The tile of the release 1.1 candidate routes with 1 track over the reserve at global route and no
+The tile of release 1.1 routes with 1 track over the reserve at global route and no
 router violation. On its extracted wires the flow measures +28.5 ps of setup at SS and +9.1 ps of
 hold at FF, with 32,530 cells and 4,083.8 um2. Release 1.0's tile measured +30.2 ps and +8.1 ps with
-31,426 cells and 4,455.6 um2. The whole sign-off is part of ``make signoff``. Release 1.0's release
-run and that of release 1.1's first candidate gave the tile SIGNOFF PASS with the release bars (run
-records *Release 1.0: clean run of commit 271d61d* and *Release 1.1: the run of commit 1bd30d3 and
-the candidate after it*). The first whole sign-off of ``mti_tile`` passed on the routed tile of commit ``4b3ac75``
+31,426 cells and 4,455.6 um2. The whole sign-off is part of ``make signoff``. The release runs of
+release 1.0 and 1.1 gave the tile SIGNOFF PASS with the release bars (run records *Release 1.0:
+clean run of commit 271d61d* and *Release 1.1: clean run of commit 47753af*). The first whole sign-off of ``mti_tile`` passed on the routed tile of commit ``4b3ac75``
 (run record *Tile clock tree, routing and first sign-off*), with these figures.
 
 ======================================== ==============
@@ -1454,25 +1453,27 @@ cell area (um2)                          4,455.6        13,589.4
 DRC windows checked                      36 of 81       411 of 2,052
 ======================================== ============== ==============
 
-Release 1.1 is not made yet. The release run of its first candidate, commit ``1bd30d3``, gave
-SIGNOFF PASS for the tile with the release bars and failed the top's ``clocks`` check on the clock
-slew of two leaves (DR-55), and its design failed the own ``release_pins`` check (DR-56). The
-candidate ``94709c7`` fixes both, and its figures come from staged runs of the checks that the
-fixes touch (run record *Release 1.1: the run of commit 1bd30d3 and the candidate after it*).
+Release 1.1 is commit ``47753af``, whose release run gave SIGNOFF PASS at both levels with the
+release bars (run record *Release 1.1: clean run of commit 47753af*). The release run of its first
+candidate, commit ``1bd30d3``, had failed the top's ``clocks`` check on the clock slew of two leaves
+(DR-55), and that design failed the own ``release_pins`` check (DR-56); the candidate ``94709c7``
+fixed both, and ``47753af`` adds only its record file.
 
 ======================================== ============== ============== ============== ==============
 release 1.1, sign-off figures            mti_tile,      mti_top,       mti_tile,      mti_top,
-                                         ``1bd30d3``    ``1bd30d3``    ``94709c7``    ``94709c7``
+                                         ``1bd30d3``    ``1bd30d3``    ``47753af``    ``47753af``
 ======================================== ============== ============== ============== ==============
 setup slack at SS (ps)                   +30.4          +21.4          +32.5          +41.9
 hold slack at FF (ps)                    +9.8           +8.6           +8.9           +11.8
 setup and hold, seed 2 (ps)              +33.1, +8.5    +23.6, +11.5   +27.0, +8.8    +30.1, +11.3
-clock slew at TT (ps)                    pass           74.3, fail     pass           not finished
-power, typical corner (mW)               13.16          330.5          not measured   not measured
-static drop, VDD and VSS                 0.103%, 0.082% 1.85%, 1.97%   not measured   not measured
+clock slew at TT (ps)                    pass           74.3, fail     24.9           26.8
+power, typical corner (mW)               13.16          330.5          13.70          336.5
+static drop, VDD and VSS                 0.103%, 0.082% 1.85%, 1.97%   0.089%, 0.089% 1.85%, 1.97%
 cell area (um2)                          4,062.4        13,289.3       4,083.8        12,766.7
-DRC windows checked                      36 of 81       not reached    not run        not run
+DRC windows checked                      36 of 81       not reached    36 of 81       411 of 2,052
 ======================================== ============== ============== ============== ==============
+
+The seed 2 figures of ``47753af`` come from staged builds of its design (candidate ``94709c7``).
 
 Before it, the whole sign-off of ``mti_top`` gave SIGNOFF PASS on the layout of commit
 ``d446620``, with the tile's passing run beside it (run record *Top layout to GDS and sign-off*).

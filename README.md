@@ -12,8 +12,8 @@ all 128 SMs.
 
 ![routed top](doc/mti_top_final.png)
 
-The routed top of the release 1.1 candidate, drawn by `make pictures` from a staged build of commit
-`94709c7` (the layout that its release run rebuilds).
+The routed top of release 1.1, drawn by `make pictures` from a staged build of commit `94709c7`,
+whose layout the release run of commit `47753af` rebuilt file for file.
 
 ## Releases
 
@@ -23,11 +23,12 @@ checkout on an empty build folder, recorded in `runs/`.
 | release | commit | run record | verdict |
 |---|---|---|---|
 | 1.0 | `271d61d` | *Release 1.0: clean run of commit 271d61d* | SIGNOFF PASS at both levels with the release bars, all eight own checks passed |
-| 1.1, first candidate | `1bd30d3` | *Release 1.1* | not released: tile SIGNOFF PASS with the release bars; top FAIL in `clocks` (clock slew at TT 74.3 ps on 8 of 11,974 pins, limit 60 ps), run stopped after it; the staged own checks failed `release_pins` |
-| 1.1, candidate | `94709c7` | *Release 1.1* | release run not yet made |
+| 1.1, first candidate | `1bd30d3` | *Release 1.1: clean run of commit 47753af* | not released: tile SIGNOFF PASS with the release bars; top FAIL in `clocks` (clock slew at TT 74.3 ps on 8 of 11,974 pins, limit 60 ps), run stopped after it; the staged own checks failed `release_pins` |
+| 1.1, candidate | `94709c7` | *Release 1.1: clean run of commit 47753af* | its design, released as 1.1 |
+| 1.1 | `47753af` | *Release 1.1: clean run of commit 47753af* | SIGNOFF PASS at both levels with the release bars, all nine own checks passed |
 
-**Release 1.1 is not made yet, and release 1.0 (commit `271d61d`) stays the signed-off macro.**
-Release 1.1 recovers the hold-fixing cells and the tile's area at their causes, with the function,
+**Release 1.1 is commit `47753af`: its release run gave SIGNOFF PASS at both levels with the
+release bars, and all nine own checks passed.**** Release 1.1 recovers the hold-fixing cells and the tile's area at their causes, with the function,
 the outline, the pins and the margins of release 1.0. The chains are stitched again behind the
 clock tree so that they shift from later clock leaves to earlier ones, the tile's broadcast inputs
 take a hold budget of 40 ps measured on the routed top, and the tile's synthesis may use the kit's
@@ -39,35 +40,35 @@ file's clock pins hung on two leaf nets 22 and 36 um from the registers that tho
 built for (DR-55). Its pins also moved: the pin placer assigns pins by the netlist and the
 placement, so the tile's new netlist moved 1,272 tile pin shapes and, through the tile's abstract,
 571 of the top's (DR-56). The candidate `94709c7` gives each SRAM clock pin a buffer of its own
-and places every pin from release 1.0's abstract. Its staged figures below meet every bar that was
-measured, and its release run is the next step.
+and places every pin from release 1.0's abstract. Commit `47753af` adds the record file of that
+design to it, and its release run is release 1.1.
 
 ## Targets and results
 
-Slack is at SS with 5% OCV and uncertainty, hold at FF. Release 1.0's figures come from its clean
-run. The candidate's come from staged runs on builds of its design (the flow's stage figures, the
-sign-off's slack and clock checks, the flat timing and pin checks); rows that only a release run
-gives say so. The second layout (seed 2) is the same netlist placed from another seed, and the bars
-are judged on the worse of the two.
+Slack is at SS with 5% OCV and uncertainty, hold at FF. Each release's figures come from its
+clean run (run records *Release 1.0: clean run of commit 271d61d* and *Release 1.1: clean run of
+commit 47753af*), except the hold-fixing cells, which `make hold-cells` counted on a staged build
+whose final DEFs equal the release run's. The second layout (seed 2) is the same netlist placed
+from another seed on a staged build, and the bars are judged on the worse of the two.
 
-| target | specification | release 1.0 (`271d61d`) | release 1.1 candidate (`94709c7`), staged |
+| target | specification | release 1.0 (`271d61d`) | release 1.1 (`47753af`) |
 |---|---|---|---|
-| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 87 minutes, record 20 of 20 | not run. First candidate: tile PASS, 28 checks; top FAIL `clocks` |
+| whole sign-off, release bars | SIGNOFF PASS, both levels | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 87 minutes, record 20 of 20 | tile PASS, 28 checks. Top PASS, 30 checks, DRC 0 on 411 of 2,052 windows, timing audit in 91 minutes, record 20 of 20 |
 | sign-off setup and hold, tile | at least +20 ps and +7 ps | +34.8 ps, +7.5 ps | +32.5 ps, +8.9 ps (seed 2: +27.0 ps, +8.8 ps) |
 | sign-off setup and hold, top | at least +20 ps and +7 ps | +22.3 ps, +10.7 ps | +41.9 ps, +11.8 ps (seed 2: +30.1 ps, +11.3 ps) |
-| clock slew at TT, sign-off | at most 60 ps | 53.1 ps | tile 10 of 10 `clocks` items pass; top: no clock pin above 58 ps in the project's own measure, sign-off `clocks` not finished at this commit |
+| clock slew at TT, sign-off | at most 60 ps | 53.1 ps | tile 24.9 ps, top 26.8 ps |
 | flat timing, tiles' netlists and parasitics in the top | at or above 0 | setup +3.6 ps, hold +8.6 ps | setup +20.4 ps, hold +9.1 ps (seed 2: +25.4 ps, +9.0 ps) |
 | hold-fixing cells of the macro (top and 16 tiles) | at most half of release 1.0's area | 27,795 cells, 2,257.3 um2 | 5,936 cells, 475.3 um2 (21.1%) (seed 2: 5,192 cells, 423.7 um2) |
 | tile at the start, with scan | 58% of the held core (4,068 um2) | 60.0% (4,205.5 um2) | 54.8% (3,846.2 um2) |
-| outline and every pin | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | equal, `check-release-pins` passes on both levels |
-| power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | first candidate: tile 13.16 mW, top 330.5 mW |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | first candidate: tile 0.103%, top 1.85% VDD and 1.97% VSS |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | first candidate: 533.6 ps and 51.2 ps at SS, 384.8 ps and 65.1 ps at FF |
-| Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | first candidate: macro within 8.5, 6.1 and 6.6 ps, tile within 3.0 ps |
-| tests per cycle and leaf update | 16, at most 32 cycles | 16.00, 25 cycles | 16.00, 25 cycles (RTL of release 1.0) |
+| outline and every pin | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | equal: `release_pins` passes on both levels (1,014 top and 794 tile signal pins) |
+| power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | tile 13.70 mW, top 336.5 mW (tiles counted at 13.70) |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | tile 0.089%, top 1.85% VDD and 1.97% VSS |
+| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | 504.0 ps and 59.3 ps at SS, 354.7 ps and 63.9 ps at FF |
+| Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | macro within 5.2, 3.3 and 2.6 ps, tile within 2.6 ps |
+| tests per cycle and leaf update | 16, at most 32 cycles | 16.00, 25 cycles | 16.00, 25 cycles |
 | cells per tile | about 26,000, planned 30,400 | 28,580 synthesized, 31,426 routed | 30,333 synthesized, 32,530 routed |
 | cells of the top's own | about 17,000, planned 50,900, sign-off bar 51,000 | 50,841 in the size check, 94,870 routed | 50,841 in the size check, 87,464 routed |
-| SLVT share, scan shift, reset X | at most 35%, every chain, none | 14.1%, pass, pass | first candidate: 15.4%, pass, pass |
+| SLVT share, scan shift, reset X | at most 35%, every chain, none | 14.1%, pass, pass | 19.3%, pass, pass |
 
 ## Closed since release 1.0
 
@@ -87,6 +88,8 @@ are judged on the worse of the two.
 - The tile's synthesis may use the kit's inverting and-or gates at the xp5 and xp67 drives, so it
   no longer builds and-or functions from larger gates with tied inputs. The tile starts at 54.8%
   of its held core (DR-52).
+- Release 1.1 is made: the release run of commit `47753af` gave SIGNOFF PASS at both levels with
+  the release bars (run record *Release 1.1: clean run of commit 47753af*).
 - The top's timing audit has 140 minutes (`patience = 7`), more than one and a half times the
   longest audit seen.
 - The tile's parasitics leave no load without a resistive path (`make tile-spef-paths`, on the
@@ -94,14 +97,11 @@ are judged on the worse of the two.
 
 ## Open
 
-- Release 1.1 is not made. The candidate `94709c7` has not been through a release run: its whole
-  sign-off with the release bars, DRC, mutants, the timing audit, power and drop, and the own model,
-  latency and shift checks on its layout are still to run. `runs/signoff.csv` still holds the first candidate's figures, which the candidate's release run would not match.
 - The ray port, hit tree, decoder and broadcast registers keep 3,139 hold cells (256.3 um2) at
-  the candidate's top. Their capture registers are clocked 33 to 72 ps after their launch at FF,
+  release 1.1's top. Their capture registers are clocked 33 to 72 ps after their launch at FF,
   and the repair on estimates padded some of them by up to 65 ps more than the extracted layout
   needs. Scheduling those taps and removing excess hold cells in the ECO stage are not done (DR-54).
-- The SRAM and record file pins keep 653 hold cells at the candidate's top (1,393 in the first
+- The SRAM and record file pins keep 653 hold cells at release 1.1's top (1,393 in the first
   candidate), from the models' hold requirement of 50 ps, not from the doubled derate (DR-53).
 - No lock-up latch is used. The hops that still go into a later leaf, and the first hop out of
   each tile's chain, take hold cells (DR-48).
@@ -114,7 +114,8 @@ are judged on the worse of the two.
   in the decoder's `fill_const`, 44 in the leaf queue) were compared on 64 random runs of 20,000
   cycles only. In the first candidate's runs of release 1.1 the tile rests 500 registers (345 in
   the vertex units, 138 in the edge unit, 17 in the reciprocal) and the top 436 (339 in the
-  traversal, 52 in the decoder, 45 in the leaf queue).
+  traversal, 52 in the decoder, 45 in the leaf queue). The release run of release 1.1 reports 500
+  of the tile's 8,450 compare points and 433 of the top's 49,027 resting on random cycles.
 - LEAF_LAT_MAX wraps at 64 instead of saturating at 63 as the interface specification says. The
   pipeline bounds the latency at 29 cycles, so the difference cannot be reached.
 - The benches have known limits (run record *Top bench throughput and leaf latency figures*). A
