@@ -28,8 +28,9 @@ checkout on an empty build folder, recorded in `runs/`.
 | 1.1 | `47753af` | *Release 1.1: clean run of commit 47753af* | SIGNOFF PASS at both levels with the release bars, all nine own checks passed |
 
 **Release 1.1 is commit `47753af`: its release run gave SIGNOFF PASS at both levels with the
-release bars, and all nine own checks passed.**** Release 1.1 recovers the hold-fixing cells and the tile's area at their causes, with the function,
-the outline, the pins and the margins of release 1.0. The chains are stitched again behind the
+release bars, and all nine own checks passed.** Release 1.1 recovers the hold-fixing cells and
+the tile's area at their causes, with the function, the outline, the pins and the margins of
+release 1.0. The chains are stitched again behind the
 clock tree so that they shift from later clock leaves to earlier ones, the tile's broadcast inputs
 take a hold budget of 40 ps measured on the routed top, and the tile's synthesis may use the kit's
 small inverting and-or gates, so it no longer builds those functions from larger gates with tied
