@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_PLACED := $(BUILD)/mti_tile/5_1_global_place.def
 
 CI_STEPS := function-mti_tile function-mti_top place-mti_tile equiv-mti_tile \
-  early-mti_tile early-mti_top floorplan-mti_tile floorplan-mti_top throughput
+  early-mti_tile early-mti_top floorplan-mti_tile floorplan-mti_top throughput num-tiles
 
 # every step runs so that one failure hides none of the rest. a step that could not run counts as failed.
 # two steps run side by side, so that the top's mutants overlap the tile's flow.
@@ -29,6 +29,11 @@ ci-function-$(1):
 	@touch $$(CI_DIR)/function-$(1).passed
 endef
 $(foreach level,mti_tile mti_top,$(eval $(call ci_function,$(level))))
+
+# the top elaborates with 16 tiles alone
+ci-num-tiles:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-num-tiles
+	@touch $(CI_DIR)/num-tiles.passed
 
 # tile tests and cached leaf latency on the RTL in the simulator
 ci-throughput:

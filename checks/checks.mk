@@ -207,6 +207,23 @@ release-pin-tables:
 	@$(foreach level,$(PIN_LEVELS),python3 checks/pin_table.py $(RELEASE_LEF_$(level)) $(RELEASE_TABLE_DIR)/$(level)_pins.csv \
 	  --source "the $(PIN_VIEW_$(level)) of commit $(RELEASE_COMMIT) ($(RELEASE_NAME), clean release run)" &&) true
 
-checks: check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins
+# tile counts: the top elaborates with 16 tiles and stops with its message on 12 to 15, in the simulator,
+# in synthesis' reader and in Verilator, which runs the sign-off's benches
+NUM_TILES_DIR := $(CHECK_DIR)/num_tiles
+NUM_TILES_COUNTS := 12 13 14 15 16
+NUM_TILES_SOURCES = $(RTL_FILES) $(SIM_MODELS)
 
-.PHONY: check-reset-x check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins release-pin-tables checks
+check-num-tiles:
+	@rm -rf $(NUM_TILES_DIR) && mkdir -p $(NUM_TILES_DIR)
+	@for count in $(NUM_TILES_COUNTS); do \
+	  { $(call check_elaboration_simulation,mti_top,NUM_TILES=$$count,$(NUM_TILES_DIR)/simulator_$$count.log,$(NUM_TILES_SOURCES)); } & \
+	  { $(call check_elaboration_synthesis,mti_top,NUM_TILES=$$count,$(NUM_TILES_DIR)/synthesis_$$count.log,$(NUM_TILES_SOURCES)); } & \
+	  { timeout $(CHECK_TIMEOUT) verilator --lint-only -Wno-lint -Wno-style --top-module mti_top -GNUM_TILES=$$count \
+	      --Mdir $(NUM_TILES_DIR)/verilator_$$count $(NUM_TILES_SOURCES) > $(NUM_TILES_DIR)/verilator_$$count.log 2>&1; \
+	    echo $$? > $(NUM_TILES_DIR)/verilator_$$count.log.rc; } & \
+	done; wait
+	@python3 checks/num_tiles.py $(NUM_TILES_DIR) --readers simulator synthesis verilator --counts $(NUM_TILES_COUNTS)
+
+checks: check-num-tiles check-reset-x check-throughput check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins
+
+.PHONY: check-num-tiles check-reset-x check-shift check-slvt check-latency check-flat-timing check-models check-pins check-release-pins release-pin-tables checks

@@ -23,10 +23,12 @@ mti_top    all other logic, 16 tiles, 9 cache SRAMs, 4       M1 to M7, power  ab
            record files                                      on M8 and M9     cells of its own its own
 ========== ================================================= ================ ================ ================
 
-``NUM_TILES`` is 16. The parameter accepts 12 to 16, but N tiles need ceil(64/N) cycles per
-leaf, so any count below 16 gives at most 12.8 tests per cycle and a leaf latency of 33
-cycles or more. Both throughput criteria fail, so a size overrun is reported as such and is
-never met by removing tiles.
+``NUM_TILES`` is 16, and the parameter accepts 16 alone: elaboration stops with a message that
+names the value on any other. The broadcast runs four windows a leaf and gives tile k
+micro-triangles 4k to 4k + 3, so a top with fewer tiles would leave micro-triangles of every leaf
+untested. N tiles would need ceil(64/N) cycles per leaf, so any count below 16 would give at most
+12.8 tests per cycle and a leaf latency of 33 cycles or more, and both throughput criteria would
+fail. A size overrun is reported as such and is never met by removing tiles.
 
 The cell counts of the requirements are estimates. The plan holds each level to the count that
 synthesis of the present RTL gives, which the section Size derives unit by unit.

@@ -490,6 +490,14 @@ module mti_top #(
   wire [223:0] tile_b1;
   wire [223:0] tile_b2;
 
+  // the broadcast runs four windows a leaf and gives tile k micro-triangles 4k to 4k + 3 of it, so
+  // only 16 tiles test every micro-triangle of a leaf, and elaboration stops on any other count
+  generate
+    if (NUM_TILES != 16) begin : g_num_tiles
+      $fatal(1, "mti_top: NUM_TILES is %0d, but the macro takes 16 tiles only: tile k tests micro-triangles 4k to 4k + 3 of each leaf", NUM_TILES);
+    end
+  endgenerate
+
   genvar k;
   generate
     for (k = 0; k < 16; k = k + 1) begin : g_tile
@@ -519,12 +527,6 @@ module mti_top #(
           .scan_in      (scan_in[2 * k +: 2]),
           .scan_out     (scan_out[2 * k +: 2])
         );
-      end else begin : g_absent
-        assign tile_hit[k] = 1'b0;
-        assign tile_t[24 * k +: 24] = 24'd0;
-        assign tile_b1[14 * k +: 14] = 14'd0;
-        assign tile_b2[14 * k +: 14] = 14'd0;
-        assign scan_out[2 * k +: 2] = scan_in[2 * k +: 2];
       end
     end
   endgenerate
