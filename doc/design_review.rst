@@ -153,8 +153,8 @@ test named in the last column is a run of the top testbench unless the row says 
        completing a post-reset miss)
    * - DR-16
      - medium
-     - A configuration write behind a base change or flush waits with ``ahb_hreadyout`` low
-       until every ray in flight has finished. With ``res_ready`` held low, or with
+     - The second configuration write after a base change or flush waits with
+       ``ahb_hreadyout`` low until every ray in flight has finished. With ``res_ready`` held low, or with
        TIMEOUT = 0 and a lost return, no ray finishes and the AHB bus stays stalled for good.
      - None in hardware. STATUS[2] lets software check before writing, and the interface
        specification allows TIMEOUT = 0 only with an L1 that never loses a request.

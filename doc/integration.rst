@@ -197,10 +197,10 @@ interface specification. At power-up software brings the macro up in this order:
 
 1. Hold both resets low for at least 20 ns with both clocks running, then release them. The L1
    must be reset with them or have answered every fetch request by then.
-2. Poll STATUS until it reads 0x2 (core out of reset and idle, no transfer pending). The
-   macro has then loaded its reset configuration (base 0, TIMEOUT 4096), and ``ray_ready``
-   can already be high. The first read after a fabric reset returns 0 whatever the state, so
-   a read of 0 does not count.
+2. Poll STATUS until it reads 0x2 (core out of reset and idle, no load pending). The macro
+   has then loaded its reset configuration (base 0, TIMEOUT 4096), and ``ray_ready`` can
+   already be high. A STATUS read in the first cycle after a fabric reset returns 0, so a
+   read of 0 does not count.
 3. Write TIMEOUT if the reset value does not suit the L1, whose latency it bounds (interface
    specification, Integration rules).
 4. Write BASE_LO and then BASE_HI with the leaf table base, a multiple of 64. The BASE_HI

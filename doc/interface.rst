@@ -143,8 +143,10 @@ address name         access reset       contents
                                         a write sends a load
 0x014   STATUS       R      0           [0] core in reset, [1] core idle (all 32 ray slots
                                         free, records in the result queue do not count),
-                                        [2] configuration transfer or reload pending,
-                                        [3] snapshot pending
+                                        [2] a configuration load or the reload not yet
+                                        taken by the core, [3] snapshot pending. While
+                                        the core is in reset, [1] reads 1 and [2] and [3]
+                                        read 0 from the cycle after [0] is set
 0x018   SNAPSHOT     W                  any write captures every counter, reads 0
 0x020   RAYS         R      0           rays accepted
 0x024   RESULTS      R      0           hit records returned
@@ -158,8 +160,9 @@ address name         access reset       contents
 ======= ============ ====== =========== =====================================================
 
 The counters count in the core domain, are 32 bits wide, wrap, and clear on a core reset. An
-event is counted one cycle after it occurs, and CYCLES is zero in the first cycle after the
-core reset ends. A counter register returns the value captured by the last snapshot, or zero
+event is counted one cycle after it occurs, except that RAYS counts an accept one cycle later
+than the other counters count their events. CYCLES is zero in the first cycle after the core
+reset ends. A counter register returns the value captured by the last snapshot, or zero
 when no snapshot has been taken since the last reset of either domain. BASE_HI reads the
 committed high word and BASE_LO the staged low word, so after a BASE_LO write that no BASE_HI
 write has followed the two do not read back the base in use.
@@ -193,10 +196,10 @@ ERROR response                                   1, with ``ahb_hresp`` high in b
 
 A write takes ``ahb_hwdata`` in the last cycle of its data phase, and a read right after a
 write to the same register returns the new value. A configuration write right behind another
-one typically waits 4 cycles and at most 6, and a counter read right behind a SNAPSHOT write
-waits 3 or 4 cycles and at most 5, depending on the phase of the two clocks. A CTRL write
-waits for a pending load even when its bit 0 is clear, because the wait is decided in the
-address phase.
+one typically waits 4 cycles and at most 6 when no earlier load waits in the core, and a
+counter read right behind a SNAPSHOT write waits 3 or 4 cycles and at most 5, depending on the
+phase of the two clocks. A CTRL write waits for a pending load even when its bit 0 is clear,
+because the wait is decided in the address phase.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -204,25 +207,27 @@ Configuration transfer
 A write of BASE_HI, of TIMEOUT, or of CTRL with bit 0 set copies the committed base, the
 TIMEOUT register, a flush flag and a base-commit flag into held registers and toggles a request
 to the core. The held registers change only together with such a toggle. The write itself
-completes without a wait state. The core loads the held registers when its synchronized request
+completes without a wait state. The core takes the held registers when its synchronized request
 differs from its acknowledge, and then makes the acknowledge equal. A further configuration
-write while a transfer is pending (STATUS[2]) is held with ``ahb_hreadyout`` low until the core
+write while a load is pending (STATUS[2]) is held with ``ahb_hreadyout`` low until the core
 has acknowledged, so the held registers do not change under a load, and every load is applied
 in the order of its writes. A BASE_HI load carries the base-commit flag, a CTRL load the flush
-flag, and all loads carry the TIMEOUT register. A load that applies at once reaches the core
-about four core cycles after the write completes.
+flag, and all loads carry the TIMEOUT register. A load without the base-commit flag leaves the
+core's base unchanged. A load that applies at once reaches the core about four core cycles
+after the write completes.
 
-In the core a load that carries a new base or the flush flag waits until no ray is in flight
-and every fetch request that the macro has issued has been answered by a return, matched or
-dropped. A block that comes back late therefore always reaches the macro before a new base
+In the core a load that commits a new base or carries the flush flag waits until no ray is in
+flight and every fetch request that the macro has issued has been answered by a return, matched
+or dropped. A block that comes back late therefore always reaches the macro before a new base
 applies. The first load after a core reset waits in the same way, whatever its base.
 ``ray_ready`` is low from the cycle in which such a load is seen until it is applied, and every
-cache line is invalidated in the cycle it is applied. Any other load is applied at once. A
-configuration write that follows a base change or a flush therefore stalls the bus until every
-ray in flight has finished and every request has been answered, which depends on ``res_ready``
-and on the L1. The core holds only one load that waits for idle, and it does not acknowledge a
-later one until that load has been applied. A ray can still be accepted in the cycle in which a
-base change is taken, before ``ray_ready`` falls, and it finishes with the old base.
+cache line is invalidated in the cycle it is applied. Any other load is applied at once. The
+core holds one load that waits for idle and acknowledges it when it takes it, but it takes no
+later load until that one has been applied. The second configuration write after a base change
+or a flush therefore stalls the bus until every ray in flight has finished and every request
+has been answered, which depends on ``res_ready`` and on the L1. A ray can still be accepted in
+the cycle in which a base change is taken, before ``ray_ready`` falls, and it finishes with the
+old base.
 
 Snapshot transfer
 ~~~~~~~~~~~~~~~~~
@@ -302,16 +307,18 @@ gives the outcome, or states that the order is free.
      - The write completes and updates the fabric registers. A load sent before the fabric
        sees the reset is lost with the reset, a write while STATUS[0] is set or while the
        reload is due sends nothing, and the reload then carries the fabric registers. A write
-       after the reload has been sent waits for its acknowledge, which comes only once the
-       reload has been applied. In every case the core ends
-       with the fabric registers loaded, and a flush absorbed in this way is not sent, since
-       the reset has emptied the cache.
+       after the reload has been sent waits until the core has taken the reload, and its load
+       is applied after the reload. In every case the core ends with the fabric registers
+       loaded, and a flush absorbed in this way is not sent, since the reset has emptied the
+       cache.
    * - a configuration write that meets a fabric reset
      - A write that completes two or more edges before the first ``fabric_clk`` edge at
        which ``fabric_rst_n`` is sampled low normally reaches the core, and one that
        completes at the edge just before it is lost. With a late synchronizer the first can
        go either way, but the core ends with either its old copy or the new value, never a
-       mix, because the held registers keep their value through the fabric reset.
+       mix, because the held registers keep their value through the fabric reset. A load that
+       waits unacknowledged behind a load that waits for idle is lost, although its write has
+       completed.
    * - a fabric reset while a base change or flush waits for idle
      - The core keeps the waiting load and applies it when no ray is in flight and every
        fetch request has been answered.
@@ -430,7 +437,7 @@ Integration rules
 * The receivers of ``res_valid`` and ``fetch_req_valid`` must accept that a core reset
   withdraws them without a transfer, and treat the record or request as not sent.
 * Software polls STATUS[2] before a configuration write and STATUS[3] before a SNAPSHOT write
-  to avoid stalling the bus. A configuration write behind a pending base change or flush waits
+  to avoid stalling the bus. The second configuration write after a base change or flush waits
   until every ray in flight has finished and every fetch request has been answered.
 * ``core_rst_n`` and ``fabric_rst_n`` pulses must last at least 8 cycles of the slower clock
   (20 ns), so that each domain sees the other's reset through its status synchronizer.

@@ -718,14 +718,16 @@ reset is not reset by the core reset, so that the miss unit can tell both resets
 from a core reset alone.
 
 The core holds its own copy of the configuration, the leaf table base (48 bits) and TIMEOUT (16
-bits), which reset to 0 and 4096. A load whose base differs from the current base, or that
-carries the flush flag, is applied only when no ray is in flight and no fetch request is
+bits), which reset to 0 and 4096. A load that commits a base other than the current one, or
+that carries the flush flag, is applied only when no ray is in flight and no fetch request is
 unanswered, so every block that comes back late arrives before the base it was requested with
 is replaced, and is dropped or fills a miss of that base. The first load after a core reset waits in the
 same way whatever its base, because the core's reset base need not be the base of the requests
 still out. ``ray_ready`` is held low from the cycle in which such a load is seen until it is
 applied, and every cache valid flop clears in the cycle it is applied. Any other load is
-applied at once. ``cfg_valid`` clears on a core reset and sets with the first load after it,
+applied at once. The core takes each load into one waiting register and acknowledges it there,
+so it takes and acknowledges no later load until a load that waits for idle has been applied.
+``cfg_valid`` clears on a core reset and sets with the first load after it,
 and ``ray_ready`` stays low while it is clear. The register map, the crossings and the
 behaviour of each reset are given in the interface specification.
 
