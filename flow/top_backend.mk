@@ -28,7 +28,8 @@ $(BUILD)/mti_top/8_eco.hash: $(BUILD)/mti_top/8_route.odb $(FLOW_DIR)/eco.tcl $(
 $(BUILD)/mti_top/8_eco.odb: $(BUILD)/mti_top/8_eco.hash
 	$(call layout,mti_top,$(FLOW_DIR)/eco.tcl,8_eco,$(TOP_LAYOUT_SETTINGS))
 
-$(BUILD)/mti_top/9_final.hash: $(BUILD)/mti_top/8_eco.odb $(FLOW_DIR)/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) FORCE
+# the final reports also time the top at TT, on the tile's typical view
+$(BUILD)/mti_top/9_final.hash: $(BUILD)/mti_top/8_eco.odb $(FLOW_DIR)/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEW_FILES) $(TOP_TILE_VIEWS)/mti_tile_tt.lib FORCE
 	@$(call update_hash,$(TOOL_VERSIONS) $(DONT_USE),$(filter-out FORCE,$^))
 
 $(BUILD)/mti_top/9_final.odb: $(BUILD)/mti_top/9_final.hash
