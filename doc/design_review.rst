@@ -555,3 +555,26 @@ test named in the last column is a run of the top testbench unless the row says 
      - release run of ``47753af``: ``release_pins`` passes on both levels (1,014 and 794 signal
        pins, run record *Release 1.1: clean run of commit 47753af*)
 
+   * - DR-57
+     - high
+     - A top elaborated with ``NUM_TILES`` = 12 returns no hit on micro-triangles 48 to 63 of a leaf.
+       The places of absent tiles were tied to no hit, but the broadcast always runs four windows
+       a leaf and gives tile k micro-triangles 4k to 4k + 3, so micro-triangles 4N to 63 were never
+       tested.
+     - The parameter accepts 16 alone, and elaboration stops with a message that names the value on
+       any other. The hardened macro has 16 tiles, and its netlist is unchanged.
+     - ``check-num-tiles``: 12 to 15 refused with the message and 16 elaborated, in the simulator,
+       synthesis' reader and Verilator
+   * - DR-58
+     - high
+     - With the constraints' 5% OCV derates, the core clock skew of release 1.1's layout is
+       107.5 ps at SS, over the 100 ps limit. The latest late arrival (529.2 ps) is at a flop of a
+       tile in the row farthest from the clock pin, whose hit-tree capture registers are clocked
+       late with it, and the earliest early arrival (408.4 ps) at a traversal flop on a column tap.
+       The two share only the trunk, so the derates act on 422 ps and 314 ps of unshared path.
+       Without the derates the spread is 59.3 ps.
+     - None yet. Moving the row's tiles earlier or the column taps later shifts the hit-tree
+       captures, the broadcast into the far row and the column taps' paths, so it needs a new
+       schedule of the top's taps with its timing closed again.
+     - ``check-latency`` fails on SS skew (run record *Clean run of commit af95851*); listed in
+       the pending list

@@ -109,13 +109,14 @@ file (four).
 =================================== ============= ===================================
 figure                              value         run
 =================================== ============= ===================================
-power at the typical corner         340.9 mW      sign-off of the top, ``271d61d``
-static drop in the top, VDD, VSS    1.85%, 1.97%  sign-off of the top, ``271d61d``
-static drop in a tile               0.10%         sign-off of the tile, ``271d61d``
+power at the typical corner         336.5 mW      sign-off of the top, ``47753af``
+static drop in the top, VDD, VSS    1.85%, 1.97%  sign-off of the top, ``47753af``
+static drop in a tile               0.089%        sign-off of the tile, ``47753af``
 =================================== ============= ===================================
 
-The power counts each tile with the 13.84 mW of its own run. The tile's and the top's drops
-together come to at most 2.07% of the macro's 3%.
+The figures come from release 1.1's run (run record *Release 1.1: clean run of commit 47753af*).
+The power counts each tile with the 13.70 mW of its own run. The tile's and the top's drops
+together come to at most 2.06% of the macro's 3%.
 
 Clocks
 ------
@@ -130,13 +131,18 @@ macro is timed with a BUFx8 cell, a leaf buffer of the chip's tree, driving ``co
 =========== ================ ============== ================
 corner      insertion (ps)   skew (ps)      layout
 =========== ================ ============== ================
-SS          539.9            59.0           ``271d61d``
-FF          380.2            69.0           ``271d61d``
+SS          529.2            107.5          ``47753af``
+FF          372.4            92.5           ``47753af``
 =========== ================ ============== ================
 
-The figures are the project's clock check over the 56,539 flops of the routed macro, without the
-on-chip variation derates. ``fabric_clk`` enters on the south edge under the annex, driven the
-same way. It is asynchronous to ``core_clk`` and has no insertion limit.
+The figures are the project's clock check over the 56,539 flops of release 1.1's routed macro,
+with the constraints' 5% on-chip variation derates (run record *Clean run of commit af95851*).
+The insertion is the latest late arrival at a flop, and the skew is that arrival less the
+earliest early arrival, less the pessimism of the clock path that the two flops share. The skew
+at SS misses the 100 ps limit by 7.5 ps (Open items).
+
+``fabric_clk`` enters on the south edge under the annex, driven the same way. It is
+asynchronous to ``core_clk`` and has no insertion limit.
 
 ============ ============ =========== ============ =============
 clock        functional   shift       setup        hold
@@ -292,6 +298,12 @@ the drop figures are estimates as well.
 
 Open items
 ----------
+
+* The core clock skew with OCV is 107.5 ps at SS, over the 100 ps limit. The latest late
+  arrival (529.2 ps) is at a tile flop, and the earliest early arrival (408.4 ps) at a traversal
+  flop on a column tap of the top's tree. Only the clock trunk is shared, so 13.4 ps of
+  pessimism comes off. The skew at FF (92.5 ps) and the insertion at both corners are within
+  their limits.
 
 * The sign-off's DRC checks a drawn sample of windows, 411 of the top's 2,052 windows of 10 um,
   judged on one draw (the same draw in every run so far).

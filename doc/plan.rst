@@ -1331,9 +1331,10 @@ pins stay within the share left to the top. The spread over all registers exceed
 allowed. About 50 ps of it comes from the early and late derates over some 500 ps of clock
 path, which the skew allocation above does not count. A clock gate is clocked ahead of its
 registers by its gated tree, so its enable path loses that delay from the cycle (design
-review, DR-28). On the routed top of run G (commit ``b33f3f2``) the project's clock check, which
-times every flop without the derates, measures 539.9 ps of insertion and 59.0 ps of skew at SS and
-380.2 ps and 69.0 ps at FF over 56,539 flops, within both limits. The top's timing after the tree
+review, DR-28). On release 1.1's routed top the project's clock check, which times every flop
+with the derates and removes the pessimism of the shared path, measures 529.2 ps of insertion and
+107.5 ps of skew at SS and 372.4 ps and 92.5 ps at FF over 56,539 flops, so the skew at SS exceeds
+its limit (design review, DR-58). The top's timing after the tree
 is given in Routing and sign-off.
 
 Routing and sign-off

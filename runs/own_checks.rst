@@ -6,7 +6,10 @@ layouts of commit ``d446620``. Three changes came later and are recorded elsewhe
 now times each level in OpenSTA and covers the macro as well as the tile (run record *Hand-off views
 of the macro and their checks*), ``check-throughput`` counts the tiles' tests (run record *Top bench
 throughput and leaf latency figures*), and ``check-pins`` reads the hand-off abstract. The section
-on model correlation below is kept as it was run.
+on model correlation below is kept as it was run. The clock check takes the constraints' OCV
+derates, and ``check-num-tiles`` elaborates the top at each tile count, both from commit ``af95851``
+on (run record *Clean run of commit af95851*), so the method of the latency check below, which
+left the derates out, is that of the earlier commits.
 
 Six checks of the project's own cover what the sign-off command does not measure. Each is a make
 target of ``checks/checks.mk``, prints one ``PASS`` or ``FAIL`` line with its figures, keeps its logs

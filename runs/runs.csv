@@ -92,3 +92,7 @@ release_47753af,mti_tile,9_final,+28.5,0.0,+9.1,1,0,4083.8,32530,release_1_1.rst
 release_47753af,mti_tile,sign-off,+32.5,0.0,+8.9,1,0,4083.8,32530,release_1_1.rst
 release_47753af,mti_top,eco,+34.7,0.0,+12.1,44,0,12766.7,87464,release_1_1.rst
 release_47753af,mti_top,sign-off,+41.9,0.0,+11.8,44,0,12766.7,87464,release_1_1.rst
+clean_af95851,mti_tile,9_final,+28.5,0.0,+9.1,1,0,4083.8,32530,clean_af95851.rst
+clean_af95851,mti_tile,sign-off,+32.5,0.0,+8.9,1,0,4083.8,32530,clean_af95851.rst
+clean_af95851,mti_top,eco,+34.7,0.0,+12.1,44,0,12766.7,87464,clean_af95851.rst
+clean_af95851,mti_top,sign-off,+41.9,0.0,+11.8,44,0,12766.7,87464,clean_af95851.rst

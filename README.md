@@ -44,13 +44,27 @@ placement, so the tile's new netlist moved 1,272 tile pin shapes and, through th
 and places every pin from release 1.0's abstract. Commit `47753af` adds the record file of that
 design to it, and its release run is release 1.1.
 
+## Since release 1.1
+
+Commit `af95851` keeps release 1.1's layout and changes two things. The top takes 16 tiles alone,
+and elaboration stops with a message on any other `NUM_TILES`, because the broadcast gives tile k
+micro-triangles 4k to 4k + 3 of each leaf and a top of 12 to 15 tiles left micro-triangles 4N to
+63 untested (DR-57). The project's clock check measures insertion and skew with the constraints'
+5% OCV derates, and on release 1.1's layout the skew at SS is 107.5 ps, over the 100 ps limit
+(DR-58). **The clean run of commit `af95851` (run record *Clean run of commit af95851*) rebuilt
+release 1.1's layout file for file and gave SIGNOFF PASS at both levels. Of its ten own checks,
+nine passed and `clock_latency` failed on that skew, so the macro is not signed off against every
+target, and the run is no release.** The macro handed over stays release 1.1.
+
 ## Targets and results
 
 Slack is at SS with 5% OCV and uncertainty, hold at FF. Each release's figures come from its
 clean run (run records *Release 1.0: clean run of commit 271d61d* and *Release 1.1: clean run of
-commit 47753af*), except the hold-fixing cells, which `make hold-cells` counted on a staged build
-whose final DEFs equal the release run's. The second layout (seed 2) is the same netlist placed
-from another seed on a staged build, and the bars are judged on the worse of the two.
+commit 47753af*), with two exceptions. The hold-fixing cells were counted by `make hold-cells` on
+a staged build whose final DEFs equal the release run's, and release 1.1's clock insertion and
+skew with OCV come from the clean run of commit `af95851`, which rebuilt the same layout and gave
+the same sign-off and own-check figures otherwise. The second layout (seed 2) is the same netlist placed from
+another seed on a staged build, and the bars are judged on the worse of the two.
 
 | target | specification | release 1.0 (`271d61d`) | release 1.1 (`47753af`) |
 |---|---|---|---|
@@ -64,7 +78,7 @@ from another seed on a staged build, and the bars are judged on the worse of the
 | outline and every pin | release 1.0's | 569.808 x 356.400 um, tile 84.936 um | equal: `release_pins` passes on both levels (1,014 top and 794 tile signal pins) |
 | power at TT, sign-off | the macro's may not rise | tile 13.84 mW, top 340.9 mW (tiles counted at 13.84) | tile 13.70 mW, top 336.5 mW (tiles counted at 13.70) |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.095%, top 1.97% | tile 0.089%, top 1.85% VDD and 1.97% VSS |
-| clock insertion and skew, every flop | 595 ps, 100 ps | 539.9 ps and 59.0 ps at SS, 380.2 ps and 69.0 ps at FF | 504.0 ps and 59.3 ps at SS, 354.7 ps and 63.9 ps at FF |
+| clock insertion and skew with OCV, every flop | 595 ps, 100 ps | not measured with OCV | 529.2 ps and **107.5 ps, over the limit**, at SS; 372.4 ps and 92.5 ps at FF |
 | Liberty models within 10 ps | SS, TT, FF | macro within 4.8, 3.5 and 3.3 ps | macro within 5.2, 3.3 and 2.6 ps, tile within 2.6 ps |
 | tests per cycle and leaf update | 16, at most 32 cycles | 16.00, 25 cycles | 16.00, 25 cycles |
 | cells per tile | about 26,000, planned 30,400 | 28,580 synthesized, 31,426 routed | 30,333 synthesized, 32,530 routed |
@@ -98,6 +112,12 @@ from another seed on a staged build, and the bars are judged on the worse of the
 
 ## Open
 
+- The core clock skew with OCV is 107.5 ps at SS, over the 100 ps limit, so `check-latency` fails
+  and the item stands in the pending list. The latest late arrival (529.2 ps) is at a flop of the
+  tile row farthest from the clock pin, and the earliest early arrival (408.4 ps) at a traversal
+  flop on a column tap; the two share only the trunk. Meeting the limit needs a new schedule of
+  the top's taps with its timing closed again, which was not attempted (DR-58). Insertion at both
+  corners (529.2 and 372.4 ps) and the skew at FF (92.5 ps) are met.
 - The ray port, hit tree, decoder and broadcast registers keep 3,139 hold cells (256.3 um2) at
   release 1.1's top. Their capture registers are clocked 33 to 72 ps after their launch at FF,
   and the repair on estimates padded some of them by up to 65 ps more than the extracted layout
@@ -145,9 +165,10 @@ The test command, which CI runs, is
 
 It checks the lock, the design description, both testbenches with coverage and their mutants
 with the sign-off command, runs the probe bench (`make check-throughput`), runs the tile through
-global placement and proves that netlist equal to the RTL, and runs the early sign-off checks and
-the floorplan and scan check on both levels. `make -k checks` runs the project's own checks
-(reset X, throughput, scan shift, SLVT share, clock latency, flat timing, model correlation, pin
+global placement and proves that netlist equal to the RTL, runs the early sign-off checks and
+the floorplan and scan check on both levels, and elaborates the top at each tile count
+(`make check-num-tiles`). `make -k checks` runs the project's own checks (tile count, reset X,
+throughput, scan shift, SLVT share, clock latency with OCV, flat timing, model correlation, pin
 offsets on the hand-off abstract, both levels' pins against release 1.0).
 
 Other targets: `make synth`, `make synth-units-mti_top` and `synth-units-mti_tile` (cells and
