@@ -1044,8 +1044,8 @@ Floorplan
 ---------
 
 The flow computes every size from the synthesized netlist and finds macros and ports by query, so
-the figures move with the RTL. The figures of this section come from the placements of the present
-netlists, those under run G of the run record *Top closure without tied-input gates*. The top is
+the figures move with the RTL. The figures of this section come from the placements of the
+netlists of run G of the run record *Top closure without tied-input gates*, release 1.0's. The top is
 placed on the views of the routed tile, whose pins differ from those of the placed tile (design
 review, DR-27). Every timing figure below is taken at placement with ideal clocks and the SRAMs'
 typical-only models, so it is an estimate. The figures after the clock trees and routing are
@@ -1420,8 +1420,8 @@ register's clock, and at global route the estimate put the decoder's capture reg
 hold to spare. Hold buffers added at global route therefore took the setup slack of the
 ``fetch_ret_data`` paths into the decoder (design review, DR-43).
 
-The table compares the last three layouts made before the netlist step existed with the present
-one. They are the layouts of the frozen RTL (commit ``5946a37``), of the decoder's clock gates
+The table compares the last three layouts made before the netlist step existed with run G's,
+which release 1.0 rebuilt. They are the layouts of the frozen RTL (commit ``5946a37``), of the decoder's clock gates
 opened while idle (commit ``69e1a03``, DR-28) and of the M8 and M9 straps at 10.8 um (commit
 ``d446620``, DR-39), and run G of the run record *Top closure without tied-input gates*. The
 flow's figures are at SS with extracted parasitics, hold at FF.
@@ -1442,9 +1442,9 @@ cell area after the ECO (um2)  13,202.3     12,874.2     12,806.1     13,589.4
 
 On the layout of run G the sign-off's slack and electrical checks pass (``signoff run --only
 slack,electrical``), with setup slack of +22.3 ps at SS and +128.4 ps at TT and hold slack of
-+10.7 ps at FF and +16.0 ps at TT. The whole sign-off of the present layouts is release 1.0: one
++10.7 ps at FF and +16.0 ps at TT. Release 1.0 is the whole sign-off of this layout: one
 ``make signoff SIGNOFF_FLAGS=--release`` of commit ``271d61d`` from a clean checkout on an empty
-build folder, which rebuilt this layout and gave SIGNOFF PASS at both levels with the release bars
+build folder, which rebuilt it and gave SIGNOFF PASS at both levels with the release bars
 (run record *Release 1.0: clean run of commit 271d61d*).
 
 ======================================== ============== ==============
@@ -1691,11 +1691,16 @@ that pops and pushes                     below, so the stack holds at most two e
 
 The project's own checks cover what the sign-off does not measure (run record *Project checks
 outside sign-off*). Each fails when it cannot run. The last column names the layout or bench that
-gave each figure, where run G is the present layout of both levels (commit ``b33f3f2``).
+gave each figure. Run G is the layout of both levels at commit ``b33f3f2`` (run record *Top closure
+without tied-input gates*), which release 1.0 rebuilt. ``af95851`` is the clean run of that commit
+(run record *Clean run of commit af95851*), which rebuilt the layout handed over, release 1.1's
+(commit ``47753af``), file for file. Any other commit names the build of that commit.
 
 ==================== ======= ============== ====================================================
 check                result  taken on       figures
 ==================== ======= ============== ====================================================
+tile count           pass    ``af95851``    NUM_TILES 12 to 15 refused with the message and 16
+                                            elaborated, in the simulator, synthesis and Verilator
 floorplan            pass    run G, in CI   outline, pins and offsets, utilization, size, scan
                                             chains, no gate with one net on two inputs
 reset X              pass    ``d446620``    no unknown sample of the six control outputs after
@@ -1704,8 +1709,9 @@ scan shift           pass    ``d446620``    2 tile chains and 33 top chains (209
                                             flops), each at its traced length and parity
 SLVT share           pass    run G          14.1% of the macro's cells (tile 12.8%, top 20.7%)
                                             against 35%
-clock latency        pass    run G          539.9 ps insertion and 59.0 ps skew at SS, 380.2 ps
-                                            and 69.0 ps at FF, against 595 ps and 100 ps
+clock latency        fail    ``af95851``    with OCV, 529.2 ps insertion and 107.5 ps skew at
+                                            SS, 372.4 ps and 92.5 ps at FF, against 595 ps and
+                                            100 ps
 flat timing          pass    run G          functional mode setup +3.6 ps at SS
                                             (``fetch_ret_data`` into the decoder), hold
                                             +24.8 ps at SS and +8.6 ps at FF (inside the
@@ -1714,9 +1720,15 @@ throughput           pass    ``fc88085``    13,440 tile tests in 840 cycles, lon
                                             29 cycles, LEAF_LAT_MAX agreed at 13 of 13 checks
 model correlation    pass    ``4b3ac75``    the tile's Liberty views within 1.0 ps of the routed
                                             tile at SS, TT and FF, against 10 ps
+pin offsets          pass    ``af95851``    the hand-off abstract's pins: west 227, east 131,
+                                            north 564, south 92, 131 west and east pairs within
+                                            0 nm, keep-out clear
+release pins         pass    ``af95851``    both levels' outlines and pins equal release 1.0's:
+                                            1,014 top and 794 tile signal pins
 ==================== ======= ============== ====================================================
 
 The flat timing check reads the ``fetch_ret_data`` paths 17 to 19 ps worse than the sign-off does,
 because the mean clock arrival from which it counts the port budgets includes the 44,784 tile
 registers, which the sign-off's block view of the tile leaves out. The model correlation check
-(``make check-models``) is being extended to the macro's own views.
+(``make check-models``) also times the macro's own views against the routed top (run record
+*Hand-off views of the macro and their checks*).
