@@ -998,8 +998,8 @@ medium effort raised the top's count by 4.9% (54,471 cells against 51,944), and 
 as modules raises the mapped counts by 3.0% in the tile and 5.9% at the top. A change of the cell
 set larger than that calls for a new plan, as when barring the tied-input gates grew the tile by
 12.6%, and as when the tile's small and-or gates raised its count by 6.1% (release 1.1). The check
-counts the tile after global placement (30,146 cells) and the top after scan insertion (50,545
-cells), on the present netlists.
+counts the tile after global placement and the top after scan insertion: on release 1.1's
+netlists, 30,124 and 50,545 cells in a run of the CI steps on a clean clone of commit ``0966c5b``.
 
 The sign-off's size check allows 1.5 times the locked ``cells`` (52,000 for the tile and 34,000 for
 the top), or 78,000 and 51,000 synthesized cells, buffers and ties aside. The top passes it with
